@@ -1,0 +1,10 @@
+Marooner-TDU documents
+======================
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

@@ -1,0 +1,219 @@
+Marooner-TDU integration notes
+==============================
+
+A shader cluster places one Marooner-TDU between its fragment backend, its four
+shader cores and the GPU's command front end. The fragment backend drives the
+raster port, each shader core one link, the command front end the dispatch
+port, and the GPU's register ring passes through the ring node. The block is a
+hard macro of 292 x 250 um (planned), with its pins on the edges below.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - north
+     - raster port (``rast_``), over the spine
+   * - west
+     - link 0 beside the north-west slice, link 1 beside the south-west slice
+   * - east
+     - link 2 beside the north-east slice, link 3 beside the south-east slice
+   * - south
+     - dispatch port (``disp_``), register ring (``ring_in_``, ``ring_out_``),
+       ``ring_in_node_id``, scan and test controls, ``clk``, ``rst_n``,
+       ``ring_clk``, ``ring_rst_n``
+
+The raster port's 810 ps budget assumes that the fragment backend sits across
+the cluster. Its signals should be registered close to the backend, because
+the block spends the rest of the cycle reaching its own input register. The
+links' 560 ps and the dispatch port's 500 ps leave room for a short route. Every
+input and output ends or starts at a flop inside the block.
+
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 800 MHz in functional use and BIST, and at 100 MHz during scan
+shift. ``ring_clk`` runs at 100 MHz, asynchronous to ``clk``. Both clocks must
+run while their resets are asserted, because the resets act synchronously
+behind two-flop synchronizers.
+
+At power-up both ``rst_n`` and ``ring_rst_n`` are asserted, with
+``mbist_mode``, ``scan_mode`` and ``scan_en`` low. Each reset must stay low for
+at least four cycles of its own clock, which covers its synchronizer, the
+distribution stage and the cycle in which it acts. They may be released in
+either order. After ``rst_n`` rises the slices clear their scoreboards, and the
+raster, link and dispatch ports become ready no sooner than 67 ``clk`` cycles
+later. Software can watch ``NODE_STATUS`` bit 0 for the same moment.
+
+Either reset may later be asserted alone. A core reset drops every queued
+request, descriptor and live workgroup, and the ring keeps working, answering
+accesses to core registers with an error until the clear has finished. The
+shader cores must abandon the workgroups they were running, because a done for
+one of them is dropped with ``ERR_DONE_DEAD`` and its releases would raise
+``ERR_BELOW_ZERO``. A ring reset drops a ring request in flight without a
+response, so the ring master needs a time-out for it, and leaves all core
+traffic alone.
+
+
+Tile sequence
+-------------
+
+A tile uses all three traffic ports. The raster port carries each subpass's
+writes followed by its end marker. The dispatch port carries each subpass's
+descriptors, sorted by bin, followed by a CLOSE. A TILE request on the raster
+port and a TILE command on the dispatch port end the tile. Subpasses are
+numbered from 0 in every tile, up to 62.
+
+For a tile with a raster subpass 0 and a compute subpass 1, for example:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Raster port
+     - Dispatch port
+     - Events
+   * - writes of subpass 0
+     - LOAD subpass 0, bins 0 to 15
+     -
+   * - END 0
+     - CLOSE 0
+     - RETIRED 0, then DONE as the workgroups finish
+   * - writes of subpass 1, if any
+     - LOAD subpass 1, bins in ascending order
+     -
+   * - END 1
+     - CLOSE 1
+     - RETIRED 1, DONE
+   * - TILE
+     - TILE
+     - TILE
+
+The streams are independent, and each stops only where it needs the other. The
+slices hold raster writes of subpass s+1 until the claims of s are applied,
+which needs CLOSE s, so the dispatch port should close a subpass soon after the
+raster port ends it. Claims of s need the end marker of s, so the raster port
+must send an END for every subpass that has descriptors, even one without
+raster writes. A CLOSE covers every lower subpass too, so a subpass without
+descriptors needs no CLOSE of its own, but the raster writes behind it wait for
+the next CLOSE.
+
+The driver must keep these limits:
+
+* Descriptors arrive sorted by subpass and then by bin. Any other is skipped
+  and reported with a SKIPPED event and an error flag.
+* One subpass has at most 31 descriptors on one bin. The 32nd is skipped and
+  reported.
+* One subpass has at most 128 descriptors. The dispatch port stops while the
+  descriptor memory is full, and the CLOSE behind a 129th descriptor could then
+  never arrive.
+* The raster port sends subpasses in order, each with its END, and at most 63 of
+  them (0 to 62).
+
+The tile turnover waits until both TILE requests have arrived, every workgroup
+is done and every descriptor launched. It then clears the scoreboards (64
+cycles) and answers on both ports. Requests of the next tile may be offered at
+once and are taken after the turnover. The link ports are not ready during the
+clear.
+
+
+Shader cores
+------------
+
+A link carries one shader core's compute traffic and the launches for that
+core. Each core must:
+
+* keep room for the launches of its link. A link has ``CONTROL[7:4]`` launch
+  credits (4 after reset), takes one per launch and gets it back with the
+  workgroup's done, so at most that many launches are outstanding.
+* take every response, launches included, without waiting for the block to
+  take one of its own requests. Reads, writes, releases and launches share the
+  response channel.
+* keep each workgroup's accesses within the bin of its descriptor and give its
+  descriptor's subpass in every read and write. A write outside the bin finds no
+  claim and is dropped.
+* release every quad of the bin in both attachments exactly once, 32 releases
+  in all, either as the release flag of the last access to that quad and
+  attachment or as a RELEASE request, and access no quad after its release.
+* send one done per launch, naming the slot number from the launch, on the link
+  that carried the launch and after the workgroup's last access. The block
+  holds the done until those accesses are answered, and only then counts the
+  workgroup as finished.
+
+A workgroup that never releases a quad keeps every later raster write to that
+quad parked, and the tile never turns over.
+
+
+Register ring
+-------------
+
+The ring node answers to the id on ``ring_in_node_id``, a strap that the
+integration ties to a constant unique on its ring. The strap may change only while ``ring_rst_n`` is asserted.
+The ring node passes every other frame on after one register, and ring masters
+should allow for a node that holds ``ring_in_ready`` low while it serves its own
+request.
+
+
+Memory BIST
+-----------
+
+BIST runs over the ring with the block in bist mode.
+
+#. Assert ``rst_n``, set ``mbist_mode`` high and release ``rst_n``.
+#. Read ``NODE_STATUS`` until bit 0 (core-ready) is 1.
+#. Write ``CONTROL`` = 0x41, which starts every collar and keeps 4 launch
+   credits.
+#. Read ``BIST_DONE`` until it reads 0x1FFFF. The run takes about 2,600
+   ``clk`` cycles, about 3.3 us at 800 MHz.
+#. Read ``BIST_FAIL``. Zero means every macro passed. Bits 4i to 4i+3 name the
+   colour stores and scoreboards of slice i and bit 16 the descriptor memory.
+#. Assert ``rst_n``, set ``mbist_mode`` low and release ``rst_n``. The clear that
+   follows removes the test pattern from the scoreboards before functional
+   traffic starts.
+
+``mbist_mode`` must change only while ``rst_n`` is asserted. In bist mode the
+raster, link and dispatch ports are never ready.
+
+
+Scan
+----
+
+Scan is full, with 145 chains of at most 350 flops: 24 in each slice, 48 in the
+top's ``clk`` domain and one in the ring node on ``ring_clk``. Bits [24i+23:24i]
+of ``scan_in`` and ``scan_out`` belong to slice i, bits [143:96] to the top and
+bit 144 to the ring node. Both clocks run at 100 MHz during shift.
+
+``scan_mode`` is held high for the whole scan test. It bypasses both reset
+synchronizers, so ``rst_n`` and ``ring_rst_n`` act directly, and they should be
+held high during shift. ``scan_en`` is high during shift and opens every clock
+gate. ``mbist_mode`` stays low. The chains and their order are written by the
+flow into the scan map that is handed off with the block.
+
+
+Hand-off views
+--------------
+
+The Makefile builds the following views of ``tdu_slice`` and ``tdu_top``. Their
+files and the figures they carry will be listed here once the first complete
+build has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed layout of each level, the top with the slices merged in
+   * - LEF
+     - the abstract of each level, the slice's with its pin budgets
+   * - Liberty
+     - the timing model of each level at the sign-off corners
+   * - netlist
+     - the final Verilog netlist of each level
+   * - SPEF
+     - the extracted parasitics of each level
+   * - SDC
+     - the constraints of each level for func, shift and bist
+
+The BIST and scan map (the bit order of ``BIST_DONE`` and ``BIST_FAIL`` and the
+flops of every chain) goes with these views.
