@@ -50,7 +50,9 @@ module tdu_fifo #(
     end
   end
 
-  assign head  = store[read_ptr];
+  // A depth that is not a power of two leaves pointer codes unused, so the
+  // read is guarded to keep those codes from selecting a missing entry.
+  assign head  = ({1'b0, read_ptr} < (PTR_W + 1)'(DEPTH)) ? store[read_ptr] : '0;
   assign empty = (count == 0);
   assign full  = (count == ($clog2(DEPTH+1))'(DEPTH));
 
