@@ -51,6 +51,7 @@ package tdu_ref_model_pkg;
     logic [255:0] data;
     logic [3:0]   known;
     bit           release_effective;
+    int           tile;
     int           slice;
     int           att;
     int           word;
@@ -74,6 +75,8 @@ package tdu_ref_model_pkg;
     logic [3:0] mask;
     int         subpass;
     int         bin;
+    int         tile;
+    int         claims;
     int         released_at_accept;
     bit         pending_possible;
     bit         resolved;
@@ -198,7 +201,7 @@ package tdu_ref_model_pkg;
     // raster writes of this tile
     tdu_ref_raster_record records [$];
 
-    // expected events
+    // expected events; a RETIRED entry is tile * 64 + subpass
     int expect_retired [$];
     int expect_skipped [$];
     int expect_tile;
@@ -305,6 +308,8 @@ package tdu_ref_model_pkg;
         record.mask = mask;
         record.subpass = subpass;
         record.bin = quad_bin(quad);
+        record.tile = tile_number;
+        record.claims = 0;
         record.released_at_accept = rel_responded[s][att][record.word];
         record.pending_possible = 1'b0;
         foreach (records[i]) begin
@@ -340,17 +345,19 @@ package tdu_ref_model_pkg;
     endfunction
 
     // Parked-flag rule for a write whose response has just arrived. Claims of earlier subpasses
-    // are all applied before the write's check; releases are counted from both sides.
+    // are all applied before the write's check; releases are counted from both sides. A response
+    // held at the pins across a tile turnover is not judged.
     function park_rule_e park_rule(tdu_ref_raster_record record);
-      int claims;
       int upper;
       int lower;
-      claims = 0;
-      for (int s = 0; s < record.subpass; s++) begin
-        claims += desc_count[s][record.bin];
+      if (record.mask == 4'b0000) begin
+        return PARK_NEVER;
       end
-      lower = claims - rel_issued[record.slice][record.att][record.word];
-      upper = claims - record.released_at_accept;
+      if (record.tile != tile_number) begin
+        return PARK_FREE;
+      end
+      lower = record.claims - rel_issued[record.slice][record.att][record.word];
+      upper = record.claims - record.released_at_accept;
       if (lower > 0) begin
         return PARK_MUST;
       end
@@ -392,6 +399,9 @@ package tdu_ref_model_pkg;
       end
       raster_count++;
       item.record.checked = 1'b1;
+      for (int e = 0; e < item.subpass; e++) begin
+        item.record.claims += desc_count[e][item.record.bin];
+      end
       park = 1'b0;
       copy = 0;
       for (int p = 0; p < 4; p++) begin
@@ -514,6 +524,7 @@ package tdu_ref_model_pkg;
       e.att = att;
       e.word = w;
       e.release_effective = 1'b0;
+      e.tile = tile_number;
 
       if (kind == LREQ_READ) begin
         compute_count++;
@@ -558,8 +569,9 @@ package tdu_ref_model_pkg;
       return e;
     endfunction
 
+    // A release answered after a tile turnover counts for the tile it was made in.
     function void release_responded(tdu_ref_link_expect e);
-      if (e.release_effective) begin
+      if (e.release_effective && e.tile == tile_number) begin
         rel_responded[e.slice][e.att][e.word]++;
       end
     endfunction
@@ -667,7 +679,7 @@ package tdu_ref_model_pkg;
         int b;
         s = data[5:0];
         b = data[9:6];
-        if (s != next_open || b < last_bin) begin
+        if (s != next_open || s == 63 || b < last_bin) begin
           err_must[ERR_DESC_ORDER] = 1'b1;
           expect_skipped.push_back(s);
         end else if (desc_count[s][b] >= 31) begin
@@ -692,8 +704,7 @@ package tdu_ref_model_pkg;
         int s;
         s = data[5:0];
         if (s == 63) begin
-          err_may[ERR_CLOSE_ORDER] = 1'b1;
-          err_may[ERR_DISP_CMD] = 1'b1;
+          err_must[ERR_CLOSE_ORDER] = 1'b1;
         end else if (s >= next_open) begin
           next_open = s + 1;
           last_bin = -1;
@@ -798,7 +809,7 @@ package tdu_ref_model_pkg;
             end
           end
         end
-        expect_retired.push_back(retired);
+        expect_retired.push_back(tile_number * 64 + retired);
         retired++;
         progress = 1'b1;
       end
