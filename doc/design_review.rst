@@ -49,7 +49,7 @@ testbench.
      - S0 takes a raster write only while the free entries outnumber the raster
        writes in S1. Releases age like claims and compute accesses
        (``AGE_LIMIT`` 8).
-     - pipeline model with a queue of two; ``+test=queue_full``
+     - pipeline model with a queue of two; ``+test=limits``
    * - DR-04
      - The hold on subpass s+1 writes lifted once the dispatcher had issued the
        claims of s. A write of s+1 overtook claims still queued in a slice,
@@ -90,8 +90,8 @@ testbench.
      - A core-ready level crosses into ``ring_clk``. The ring node raises a
        request only while it is high, answers with an error otherwise, and drops
        a request in flight when it falls. The handshake is four-phase.
-     - ``+test=reset_core`` (core reset alone during a ring write, ring access
-       in the first cycle after the reset ends); ``+test=reset_ring`` (ring reset
+     - ``+test=reset`` (core reset alone during a ring write, ring access
+       in the first cycle after the reset ends); ``+test=reset`` (ring reset
        alone during core traffic)
    * - DR-08
      - A core reset clears the scoreboards while a workgroup still runs. Its
@@ -103,8 +103,8 @@ testbench.
        and a done for a slot that is not live is dropped and flagged. The
        dispatcher holds a claim that would pass 31. A slice never counts below
        zero, and flags the attempt.
-     - ``+test=reset_core`` (live workgroups, then their releases and done);
-       ``+test=claim_limits``
+     - ``+test=reset`` (live workgroups, then their releases and done);
+       ``+test=limits``
    * - DR-09
      - March C- leaves the scoreboards at a background pattern (0x5555 reads as
        10 pending writes and 21 claims), so functional traffic after BIST
@@ -119,13 +119,13 @@ testbench.
      - minor
      - lw is cleared to 63, which means never written, and a tile has at most
        63 subpasses.
-     - ``+test=errors`` (reads of never-written pixels)
+     - ``+test=latency`` (reads of never-written pixels)
    * - DR-11
      - A compute write outside its workgroup's footprint is written unchecked
        and can overwrite a later subpass's data.
      - minor
      - A compute write to a quad without claims is dropped and flagged.
-     - ``+test=errors``
+     - ``+test=latency``
    * - DR-12
      - Sign-off adds the configured macro power to each macro's Liberty power.
        With 5, 2 and 3 mW configured, the 17 macros came to 115 mW rather than
@@ -191,7 +191,7 @@ testbench.
      - Each link has launch credits (``CONTROL[7:4]``, 4 after reset). A launch
        takes one and the workgroup's done returns it, so a core that keeps room
        for its credits always takes a launch.
-     - ``+test=launch_credits``
+     - ``+test=limits``
    * - DR-19
      - The claims of s were made once every slice had passed the end marker of
        s, while descriptors of s could still arrive on the independent dispatch
@@ -208,7 +208,7 @@ testbench.
      - serious
      - One subpass has at most 31 descriptors on a bin. The 32nd is skipped at
        load and reported with ``ERR_DESC_COUNT`` and a SKIPPED event.
-     - ``+test=claim_limits``
+     - ``+test=limits``
    * - DR-21
      - The top's IR check sees each ``tdu_slice`` instance as a macro without a
        power figure, so the top's grid is checked without the slices' current.
