@@ -6,8 +6,9 @@ through it: area and pin counts against the floorplan, timing budgets across the
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Every fault below was shown with its failing case, and the
 specification carries every fix. DR-16 to DR-21 come from the review of the
-revised architecture. Tests named ``+test=`` are runs of the top-level
-testbench.
+revised architecture, and DR-22 from the pipeline model (specification, section
+Protocol models, finding F1). Tests named ``+test=`` are runs of the top-level
+testbench, and R01 to R08 are run records.
 
 .. list-table::
    :header-rows: 1
@@ -60,17 +61,17 @@ testbench.
      - The end marker travels in the raster stream. A slice applies the claims
        of s after its marker of s and takes no later raster request until the
        claim end of s has passed its check.
-     - pipeline model; ``+test=order_bins`` (a 16-descriptor subpass followed
-       at once by writes of the next subpass to bin 15)
+     - message and pipeline models; ``+test=order_bins`` (a 16-descriptor
+       subpass followed at once by writes of the next subpass to bin 15)
    * - DR-05
      - With one in-order queue per link, four workgroups walking their bins
        bunch on the same slices and reach about 2.7 accesses per cycle (2.6 for
        random traffic) against 4.
      - serious
      - Each link input keeps one queue per target slice, and each slice has a
-       two-entry response queue.
-     - ``+test=workload``, figure ``quads_per_kcycle`` against its goal of
-       3,960
+       four-entry compute response queue (specification, finding F2).
+     - ``+test=workload``, figure ``quads_per_kcycle`` 3,976 against its goal
+       of 3,960 (R06)
    * - DR-06
      - One claim and one release per quad for every workgroup take up to half
        the check slots, so four accesses per cycle are out of reach even with a
@@ -90,9 +91,9 @@ testbench.
      - A core-ready level crosses into ``ring_clk``. The ring node raises a
        request only while it is high, answers with an error otherwise, and drops
        a request in flight when it falls. The handshake is four-phase.
-     - ``+test=reset`` (core reset alone during a ring write, ring access
-       in the first cycle after the reset ends); ``+test=reset`` (ring reset
-       alone during core traffic)
+     - ``+test=reset`` (core reset alone during a ring write, ring access in
+       the first cycle after the reset ends, ring reset alone during core
+       traffic)
    * - DR-08
      - A core reset clears the scoreboards while a workgroup still runs. Its
        later release finds a count of 0, which wraps to 31 and parks every later
@@ -134,8 +135,8 @@ testbench.
      - Only the remainder is configured: 2.72 mW for each 64x256 and 0.72 mW
        for the 128x64 on top of their 2.28 mW. The 64x64 keeps its 4.43 mW,
        above the required 2 mW. SRAM clock pins are never gated.
-     - sign-off power and ir checks of ``tdu_slice`` and ``tdu_top``; run
-       record with the macro power figures
+     - sign-off power and ir checks of ``tdu_slice`` and ``tdu_top`` (no run
+       record yet)
    * - DR-13
      - With one feed point per bump, 50 um apart, a reference ASAP7 grid read
        2.7% drop at 1.6 W/mm2. A slice draws about 1.4 W/mm2 from its macros
@@ -144,7 +145,8 @@ testbench.
      - The top is fed along the M9 straps under a 16 um pad at each bump. The
        3% limit is shared as 0.5% in the slice and 2.5% in the top, and
        checked with real power at the first top placement.
-     - sign-off ir check at both levels; run record of the first top placement
+     - sign-off ir check at both levels (no run record yet, R04 did not check
+       IR drop)
    * - DR-14
      - The link port buffers stand in 5 um rows beside the slices, where the
        flow inserts no taps. The nearest tapped rows are about 60 um away,
@@ -158,9 +160,10 @@ testbench.
        take about 3,200 um2 rather than 2,900, and the slice about 12,500 um2.
      - minor
      - The slice area is derived from the register count, and the die is fixed
-       only after the first synthesis.
-     - run record of the first synthesis (cell count and area); floorplan check
-       of 54% utilization
+       only after the first synthesis. The RTL has 6,678 flops, so the slice
+       core is 116.802 x 119.07 um at 54.2%.
+     - R01 (cell count and area); R02 (outline and utilization); floorplan
+       check in CI
    * - DR-16
      - A workgroup of subpass s launched once every slice had written all
        raster writes of s. In a slice where the claims of s still waited, its
@@ -216,3 +219,14 @@ testbench.
      - The top's sign-off configuration gives ``tdu_slice`` a ``macro_mw``
        figure taken from the slice's own sign-off power.
      - sign-off power and ir checks of ``tdu_top``
+   * - DR-22
+     - One descriptor of subpass 0 is on the bin of quad Q. END 0 and a subpass 1
+       WRITE to Q arrive back to back. The marker count rises only as the marker
+       leaves S1, so in the marker's S1 cycle the counts still match and S0
+       takes the write. It reaches the check before any claim of subpass 0
+       exists, does not park, and overwrites Q before the subpass 0 workgroup
+       reads it.
+     - serious
+     - Raster requests are also held while an end marker is in S1.
+     - pipeline model (R08); ``+test=order_bins``, END(s) then WRITE(s+1) back
+       to back on a quad with subpass s descriptors (being added, not in R06)

@@ -7,4 +7,5 @@ Marooner-TDU documents
    specification
    interface
    integration
+   timing
    design_review

@@ -5,7 +5,8 @@ A shader cluster places one Marooner-TDU between its fragment backend, its four
 shader cores and the GPU's command front end. The fragment backend drives the
 raster port, each shader core one link, the command front end the dispatch
 port, and the GPU's register ring passes through the ring node. The block is a
-hard macro of 292 x 250 um (planned), with its pins on the edges below.
+hard macro of 320.922 x 250.020 um (run R04), with its pins on the edges
+below.
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -113,8 +114,9 @@ The driver must keep these limits:
 The tile turnover waits until both TILE requests have arrived, every workgroup
 is done and every descriptor launched. It then clears the scoreboards (64
 cycles) and answers on both ports. Requests of the next tile may be offered at
-once and are taken after the turnover. The link ports are not ready during the
-clear.
+once. The raster port takes them from the cycle after its TILE response has
+been issued, without waiting for the response to be taken. The link ports are
+not ready during the clear.
 
 
 Shader cores
@@ -159,20 +161,24 @@ Memory BIST
 
 BIST runs over the ring with the block in bist mode.
 
-#. Assert ``rst_n``, set ``mbist_mode`` high and release ``rst_n``.
+#. Assert ``rst_n``, wait at least four ``clk`` cycles, set ``mbist_mode``
+   high and release ``rst_n``.
 #. Read ``NODE_STATUS`` until bit 0 (core-ready) is 1.
 #. Write ``CONTROL`` = 0x41, which starts every collar and keeps 4 launch
    credits.
-#. Read ``BIST_DONE`` until it reads 0x1FFFF. The run takes about 2,600
-   ``clk`` cycles, about 3.3 us at 800 MHz.
+#. Read ``BIST_DONE`` until it reads 0x1FFFF. In simulation all 17 done bits
+   were read about 2,690 ``clk`` cycles after the start write, about 3.4 us at
+   800 MHz (run R06).
 #. Read ``BIST_FAIL``. Zero means every macro passed. Bits 4i to 4i+3 name the
    colour stores and scoreboards of slice i and bit 16 the descriptor memory.
-#. Assert ``rst_n``, set ``mbist_mode`` low and release ``rst_n``. The clear that
-   follows removes the test pattern from the scoreboards before functional
-   traffic starts.
+#. Assert ``rst_n``, wait at least four ``clk`` cycles, set ``mbist_mode`` low
+   and release ``rst_n``. The clear that follows removes the test pattern from
+   the scoreboards before functional traffic starts.
 
-``mbist_mode`` must change only while ``rst_n`` is asserted. In bist mode the
-raster, link and dispatch ports are never ready.
+``mbist_mode`` must change only while ``rst_n`` is asserted and only after it
+has been low for at least four ``clk`` cycles, so that the reset has reached
+every slice and collar. In bist mode the raster, link and dispatch ports are
+never ready.
 
 
 Scan

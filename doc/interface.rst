@@ -187,7 +187,12 @@ All raster signals are on the north edge and clocked by ``clk``.
 
 The raster subpass counter counts the END requests accepted since the last tile
 start. Every response carries its request's tag, and responses may return in any
-order. A parked write needs no action from the sender, because its slice writes
+order. After a TILE request the port takes no raster request until the TILE
+response has been issued into the north output register at the end of the
+turnover. It takes requests from the next cycle on. In that cycle the response
+is valid at the pins, unless earlier responses still wait ahead of it because
+``rast_rsp_ready`` is low, and the port does not wait for the response to be
+taken. A parked write needs no action from the sender, because its slice writes
 it later. A WRITE with an empty mask changes nothing and is answered with
 parked 0.
 
@@ -799,7 +804,9 @@ they swap for the MY placement of slices 1 and 3.
      - 1, 1
      - out, in
      - spine
-     - compute response handshake
+     - compute response handshake. ``cmp_rsp_ready`` comes combinationally
+       from the top's link-output arbiter, not from a flop (specification,
+       section Clock tree)
    * - ``cmp_rsp_kind``, ``cmp_rsp_tag``, ``cmp_rsp_flags``, ``cmp_rsp_err``, ``cmp_rsp_data``
      - 2, 10, 4, 1, 256
      - out
@@ -922,14 +929,18 @@ Latency
 
    * - Response
      - Planned
+     - Measured (run R06)
      - Limit
    * - raster write, parked or not
+     - 6
      - 6
      - 7
    * - compute read data
      - 8
+     - 8
      - 9
    * - compute write and release acknowledge
+     - 8
      - 8
      - 9
 

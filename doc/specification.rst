@@ -117,9 +117,10 @@ quad and attachment are equal, although the check still works per pixel.
        of the four), and the response says parked.
    * - End marker (s)
      - raster port
-     - No scoreboard change. The slice's marker count goes up by one. From then
-       on the slice takes no raster request until its claim-end count equals
-       its marker count, that is until the claim end of s has been applied.
+     - No scoreboard change. The slice's marker count goes up by one as the
+       marker leaves S1. From the cycle in which the marker is in S1, the slice
+       takes no raster request until its claim-end count equals its marker
+       count, that is until the claim end of s has been applied.
    * - Replay
      - pending queue
      - lw becomes the entry's subpass and pw goes down by one on the entry's
@@ -249,14 +250,32 @@ compute access the older wins, and a claim slot wins a tie.
 S0 takes a raster write only while the free queue entries outnumber the raster
 writes in S1, and a write that does not park hands its entry back. Every write
 that reaches the check therefore finds an entry, and a full queue stalls only
-the slice's raster input. Raster requests are also held while the marker and
-claim-end counts differ and while the slice clears. S0 takes a request only when
-its response will find room in the two-entry raster or compute response queue,
-counting the responses already in flight.
+the slice's raster input.
 
-A partial write keeps its attachment's colour store busy for two cycles. The
-arbiter then leaves one slot free for that attachment, and it may give the slot
-to an access of the other attachment.
+Raster requests are also held while an end marker is in S1, while the marker
+and claim-end counts differ, and while the slice clears. The marker count goes
+up only as the marker leaves S1, so without the first condition a write of
+subpass s+1 right behind the marker of s would be taken in the marker's S1
+cycle and reach the check ahead of every claim of s. The pipeline model found
+this gap (finding F1 in Protocol models).
+
+S0 takes a request only when its response will find room in the raster or
+compute response queue, counting the responses already in flight. S0 counts the
+room from registers only, so an entry that leaves the queue in the same cycle
+does not count as free. The raster response queue therefore holds three entries
+(one in S1, one being read out and one being taken), and the compute response
+queue holds four (one each in S1 and S2, one being read out and one being
+taken). With two entries each, S0 could take only two raster writes in three
+cycles and two compute accesses in four (finding F2).
+
+A partial write reads the old quad in S2 and writes the merged quad in S3, so
+it keeps its attachment's colour store busy for two cycles. While a partial
+write is in S1, S0 takes no colour store access of that attachment. This holds
+for every partial raster write, replay and compute write, whether or not it
+parks, because S0 must decide before the check in S1 has decided to park
+(finding F3). The free slot can go to an access of the other attachment or to a
+request without a colour store access (an end marker, a claim slot, a claim end
+or a standalone release).
 
 The slice reports to the dispatcher, as registered levels, its marker count,
 its claim-end count, its retired count (r+1 once subpass r is retired), whether
@@ -279,7 +298,10 @@ uncertainty, which leaves 915 ps, and 5% OCV on the logic brings that to about
 the forward register, the forward, the update and the collar mux have about
 850 ps. If the grant to the colour store's enables does not close in S1, the
 colour store access moves one stage later, which costs one cycle of compute read
-latency.
+latency. At the slice's global placement, with an ideal clock, the scoreboard
+loop met with 145 ps to spare and the worst register-to-register path with
+107 ps (run R02), so the colour store access stays in S2. These figures rest on
+the typical-only SRAM views and are estimates.
 
 
 Top
@@ -304,7 +326,8 @@ marker goes to all four slices in one cycle, waiting until all four can take
 it, and is answered once every slice's marker count has counted it. The tags of
 outstanding markers wait in a four-entry queue, and the input stops while it is
 full. A tile start begins the tile turnover (see Tile turnover) and is answered
-when the turnover ends, and the input takes no other raster request meanwhile.
+when the turnover ends, and the input takes no other raster request until
+then.
 Responses leave through one north output register and may return in any order,
 because each carries its request's tag.
 
@@ -337,7 +360,7 @@ and responses outward, each in a two-entry skid buffer.
      - slice 3 (south-east)
 
 Each link's input in the spine holds a skid buffer and then one queue per target
-slice (``XBAR_QUEUE_DEPTH``, 2 planned), plus a path to the dispatcher for done.
+slice (``XBAR_QUEUE_DEPTH``, two entries), plus a path to the dispatcher for done.
 A request to a free slice thus never waits behind one to a busy slice, and the
 link's ready does not depend on where the next request goes. With a single
 in-order queue per link, four workgroups walking their bins bunch on the same
@@ -352,9 +375,11 @@ Each slice input has a round-robin 4:1 arbiter and mux next to the slice's
 ``cmp_`` pins, feeding the slice's input register directly. The tag becomes
 ``{link, tag}`` on the way in. Each link output has a round-robin 5:1 arbiter
 (the four slices' responses and the dispatcher's launches) and one output
-register next to the carrying slice's ``ft_rsp_in_`` pins. Each slice's responses
-wait in its two-entry response queue, so a slice that loses the link arbitration
-keeps checking.
+register next to the carrying slice's ``ft_rsp_in_`` pins. Its grant goes back
+to the winning slice as ``cmp_rsp_ready`` in the same cycle (see Clock tree for
+this exception to the registered-ready rule). Each slice's compute responses
+wait in its four-entry response queue, so a slice that loses the link
+arbitration keeps checking.
 
 Every read, write and standalone release gets exactly one response, a done
 gets none, and a launch appears as a response of its own kind.
@@ -432,8 +457,8 @@ clear to all four slices. When they have all finished clearing, the raster
 subpass counter and next_open return to 0, the claim state and the per-bin
 counts are reset, the launch credits take the value in CONTROL[7:4], the raster
 port answers its TILE request, the dispatch port gives a TILE event, and both
-ports resume. The turnover is what restarts the scoreboards and the descriptor
-order for the next tile.
+ports resume (the interface document gives the exact cycle). The turnover is
+what restarts the scoreboards and the descriptor order for the next tile.
 
 BIST
 ~~~~
@@ -450,9 +475,11 @@ checkerboard (alternating bits, inverted on alternate addresses, then the
 complement). March C- has six elements, (w0), up (r0, w1), up (r1, w0), down
 (r0, w1), down (r1, w0) and (r0), which come to 10 operations per word. At one
 operation per cycle two backgrounds take 20N cycles plus a few cycles of
-pipeline latency per element. The descriptor memory, with N = 128, takes 2,560
-cycles and the 64-word macros 1,280, so the whole run, with all collars in
-parallel, ends near 2,600 cycles, far below the limit of 20,000.
+pipeline latency. A collar takes 20N + 4 cycles, which is 2,564 for the
+descriptor memory (N = 128) and 1,284 for the 64-word macros. All collars run in
+parallel, so the descriptor memory sets the length of the run. The testbench
+reads all 17 done bits about 2,690 cycles after its start write on the ring,
+ring accesses included (run R06), far below the limit of 20,000.
 
 Each collar returns done, a level set at the end of its run, and fail, which is
 sticky. Both clear at the next start and at reset. They appear in the ring
@@ -495,17 +522,19 @@ the slice. Each register stage on the way adds one cycle.
 A raster write passes six stages: the north input register, the slice input
 register (S0), the scoreboard read (S1), the slice response register, the
 spine response register and the north output register. Its response is at the
-pins in cycle 6, against the limit of 7.
+pins in cycle 6, against the limit of 7, and the testbench measures 6 (run
+R06).
 
 A compute read passes eight stages: the feedthrough register in the carrying
 slice, the crossbar input buffer, the slice input register (S0), the scoreboard
 read (S1), the colour store read (S2), the read data register and response queue
 (S3), the crossbar output register and the feedthrough register back out. Its
-data is at the pins in cycle 8, against the limit of 9. The skid buffer and the
-per-target queue of the crossbar input must together add only one register stage
-when both are empty. With two stages a read takes 9 cycles, which still meets the
-limit but leaves no room to move the colour store access one stage later.
-Compute writes and standalone releases are answered with the same latency.
+data is at the pins in cycle 8, against the limit of 9. Compute writes and
+standalone releases are answered with the same latency, and the testbench
+measures 8 for all three (run R06). The skid buffer and the per-target queue of
+the crossbar input must together add only one register stage when both are
+empty. With two stages a read takes 9 cycles, which still meets the limit but
+leaves no room to move the colour store access one stage later.
 
 End markers and tile starts have no latency limit. An end marker is answered a
 few cycles after all four slices pass it, and a tile start after the turnover.
@@ -601,7 +630,10 @@ the 64-cycle clear.
 The three controls are static and held by case analysis in each mode.
 ``mbist_mode`` drives the collar muxes directly, so func times only the
 functional paths into the macros and bist only the test paths. It may change
-only while ``rst_n`` is asserted. In bist mode the functional ports are never
+only while ``rst_n`` is asserted, and only after ``rst_n`` has been low for at
+least 4 ``clk`` cycles. The reset needs that long to pass its synchronizer and
+the distribution register and take effect, and the collar muxes must not switch
+under logic that is still running. In bist mode the functional ports are never
 ready, the clear still runs after reset (its writes reach no macro) and
 core-ready rises after it, so the ring can start the test. March C- leaves the
 scoreboards holding a test pattern (0x5555 reads as 10 pending writes and 21
@@ -619,42 +651,78 @@ stitched by the flow, and the RTL ties the scan outputs low.
 Sizes
 -----
 
-.. list-table:: Planned sizes
+.. list-table:: Sizes as built
    :header-rows: 1
 
    * - Level
-     - Own cells
+     - Planned cells
+     - Synthesized cells
+     - Flops
+     - Placed cells
      - Macros
-     - Area
+     - Die
    * - ``tdu_slice``
-     - 22,000 at ``PQ_DEPTH`` 8
+     - 22,000
+     - 21,589 (R01)
+     - 6,678 (R01)
+     - 25,412 (R02)
      - 2 colour stores, 2 scoreboards (3,580 um2)
-     - about 12,500 um2 each
+     - 118.962 x 121.23 um (R02)
    * - ``tdu_top``
      - 17,000
+     - 31,954 (R04)
+     - 13,795 (R01, R04)
+     - 41,623 (R04)
      - descriptor memory (361 um2), 4 slices
-     - about 73,000 um2 die
+     - 320.922 x 250.020 um (R04)
+
+The slice's placed cells include its port, scan-enable and repair buffers. The
+figures name the run records (R01 first synthesis, R02 slice placement, R04 top
+placement).
 
 A pending queue entry holds about 280 bits (word 6, attachment 1, mask 4,
 subpass 6, data 256, copy 5 and valid), so each entry costs about 280 scan flops
-and its compare logic. ``PQ_DEPTH`` is the sizing parameter: 8 is planned and 4
-to 16 are accepted. The first synthesis counts the cells, and the depth may then
-move within that range.
+and its compare logic. ``PQ_DEPTH`` is the sizing parameter, and 4 to 16 are
+accepted. The first synthesis measured the slice at each depth. Depth 8 comes
+nearest the planned 22,000 cells and is kept.
 
-The top's own count will likely exceed 17,000. The per-target queues of the
-crossbar alone hold 4 links x 4 slices x 2 entries x about 284 bits, some 9,100
-flops, and with the link input and output buffers and the raster input we
-estimate about 15,000 flops in the top. The first synthesis corrects the planned
-size, and the function is not cut to meet it. The same estimate puts the top's
-48 scan chains at about 310 flops each, against the limit of 350.
+.. list-table:: Slice against ``PQ_DEPTH`` (run R01)
+   :header-rows: 1
+
+   * - ``PQ_DEPTH``
+     - Cells
+     - Flops
+   * - 4
+     - 19,036
+     - 5,462
+   * - 8
+     - 21,589
+     - 6,678
+   * - 12
+     - 23,532
+     - 7,958
+   * - 16
+     - 26,887
+     - 9,302
+
+The top's own logic comes to about 32,000 cells (31,869 in R01 and 31,954 in
+R04) against the planned 17,000. The difference is the crossbar, which keeps
+each link's requests in queues by target slice so that a request to a free
+slice never waits behind one to a busy slice (see Crossbar and links). Each
+link's input side with its four queues takes 4,463 cells, each link-output
+arbiter 1,187 and each slice arbiter 620 (R01), about 25,000 cells for the
+crossbar. We corrected the planned size rather than cut the function, and the
+top stays under its locked ceiling of 34,000 cells. The top's 48 ``clk`` chains
+hold at most 13,795 flops, under 290 a chain on average, against the limit of
+350.
 
 
 Floorplan and clocking
 ----------------------
 
-The figures in this section are planned. The first synthesis and the first top
-placement confirm them before the die is fixed, and the run records give the
-measured values.
+The figures in this section are those of the layout as built, each with the
+run that measured it. Figures that rest on the slice's abstract views or on the
+typical-only SRAM views are estimates and are marked so.
 
 Placement
 ~~~~~~~~~
@@ -666,7 +734,7 @@ Placement
    |   | slice 0  |        | slice 1  |   |
    | w |   R0     | spine  |   MY     | e |
    | e |          |        |          | a |
-   | s +----------+  70 um +----------+ s |
+   | s +----------+  73 um +----------+ s |
    | t | slice 2  |        | slice 3  | t |
    |   |   R0     |        |   MY     |   |
    +---+----------+--------+----------+---+
@@ -678,14 +746,18 @@ spine and its feedthrough edge faces the die edge. Mirroring changes no path
 inside a slice, and the top's flat timing covers both orientations.
 
 A slice holds 3,580 um2 of macros (two 33.25 x 46.80 um colour stores and two
-8.36 x 28.00 um scoreboards). About 5,500 of its 22,000 cells are scan flops
-(``SDFHx1``, 1.35 x 0.27 um, 0.36 um2), which take 1,980 um2, and the other
-16,500 cells average about 0.074 um2, which adds 1,220 um2. The cells thus come
-to about 3,200 um2. At 54% starting utilization (cells and macros over the core)
-the slice needs (3,580 + 3,200) / 0.54 = 12,560 um2, planned as 105 x 119 um.
-Counting the two-entry buffers on every slice port, the feedthrough and the
-pending queue, we find closer to 6,100 flops, which would take the slice to
-about 12,900 um2. The first synthesis decides between the two.
+8.36 x 28.00 um scoreboards). At ``PQ_DEPTH`` 8 its cells take 3,423 um2 after
+synthesis (run R01), the scan versions of its 6,678 flops add about 490 um2 and
+the taps 26 um2 (run R02). Cells and macros thus come to about 7,520 um2, and at
+54% starting utilization (cells and macros over the core) the slice needs about
+13,900 um2. We kept a core height of 119 um, which the spine edge's pins need,
+and made the core 116.802 x 119.07 um (13,908 um2) inside a die of
+118.962 x 121.23 um. The floorplan reports 54.2% (run R02).
+
+The plan assumed 5,500 flops and a core of 105 x 119 um. The RTL has 6,678,
+because that estimate left out the feedthrough's skid buffers (1,134 flops), the
+compute response queue (1,099) and the two input skid buffers (about 570 each),
+as run R01 shows.
 
 Inside the slice the two colour stores stand along the outer edge with their pin
 edges turned inward, and the scoreboards stand next to the check logic. About
@@ -747,23 +819,59 @@ the crossing.
      - about 2,900
 
 The vertical layers M3, M5 and M7 offer 27.8, 20.8 and 15.6 tracks per um. We
-count about 40 of these 64 tracks per um as usable after the power straps and the
-router's congestion margin, so 2,900 signals need about 72 um. The plan sets the
-spine at 70 um from an earlier count of 2,700 signals, which left out the
-handshakes, the slice reports and the launches. Global routing at the first top
-placement settles the width.
+counted about 40 of these 64 tracks per um as usable after the power straps and
+the router's congestion margin, so 2,900 signals would need about 72 um. The
+plan had set 70 um from an earlier count of 2,700 signals. Global routing of the
+first top placement counted 3,167 nets across the midline inside the spine (run
+R03). Nets that start and end in the spine cannot use M7 over the slices,
+because they would need M6 or M8 to move sideways.
+
+.. list-table:: Global-route overflow against spine width (run R03, placement before the tree)
+   :header-rows: 1
+
+   * - Spine
+     - Overflow (tracks)
+     - Where
+   * - 70.1 um
+     - 1,698
+     - M3 643, M5 408, M7 631, all at the midline
+   * - 73.0 um
+     - 60 to 63
+     - M3 24, M7 16, M5 9, the rest on M2, M4 and M6
+   * - 76.05 um
+     - 38
+     -
+
+The spine is 73.04 um wide, which carries the 3,167 nets at about 43 tracks per
+um. On the routed slice's views, with a 15% routing reserve on the upper layers,
+the first top placement left 22 tracks over, 16 of them at the midline, each
+beside free tracks (run R04).
 
 The raster registers sit at the spine's north end. The dispatcher, the
 descriptor memory, the BIST controller and the ring node sit at its south end,
-next to their pins. A 5 um strip along the west and east die edges holds the
-link ports' buffers. Its rows are too short for the flow's tap insertion beside
-a macro, so a script puts a tap in every row of both strips. The north and south
-slices stand 4 um apart under a placement blockage. No channel is wider than
-12 um.
+next to their pins. A strip of about 5 um along the west and east die edges
+holds the link ports' buffers. Its rows are too short for the flow's tap
+insertion beside a macro, so a script puts a tap in every row of both strips.
+The north and south slices stand 4.146 um apart under a placement blockage. No
+channel is wider than 12 um.
 
-The die is then 5 + 105 + 1 + 70 + 1 + 105 + 5 = 292 um wide, with 1 um of
-clearance between each slice and the spine, and 4 + 119 + 4 + 119 + 4 = 250 um
-high, with 4 um rows along the north and south edges. It covers 73,000 um2.
+.. list-table:: Top outline (run R04)
+   :header-rows: 1
+
+   * - Direction
+     - Parts
+     - Total
+   * - width
+     - 4.992 west strip + 118.962 slice + 73.038 spine + 118.962 slice + 4.968 east strip
+     - 320.922 um
+   * - height
+     - 1.728 south rows + 121.23 slice + 4.146 gap + 121.23 slice + 1.686 north rows
+     - 250.020 um
+
+The slice origins snap to the placement grid, which makes the two strips and
+the rows along the north and south edges slightly unequal. The die covers about
+80,240 um2, against the planned 292 x 250 um, which rested on the planned slice
+of 105 x 119 um and a 70 um spine.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -811,13 +919,54 @@ Clock tree
 
 ``clk`` enters at the middle of the south edge. The top's tree runs up the spine
 and reaches each slice's clock pin, at mid-height on its spine edge, earlier than
-the top's own registers by the slice's insertion delay (planned at 250 ps at
-SS). Registers on both sides of a slice boundary are then clocked within 30 ps
-of each other. All slice outputs come from flops and all slice inputs end at
-flops, and the top drives and captures them from flops, so each side of a slice
-port owns about half of the 1,210 ps left after uncertainty. ``ring_clk`` enters
-on the south edge and clocks only the ring node.
+the top's own registers by the slice's insertion delay. Registers on both sides
+of a slice boundary must then be clocked within 30 ps of each other.
+``ring_clk`` enters on the south edge and clocks only the ring node.
 
+.. list-table:: Clock tree
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Figure
+     - SS
+     - FF
+     - Source
+   * - Slice insertion delay, mean at the port registers (routed, extracted slice)
+     - 216.0 ps
+     - 114.4 ps
+     - run R04
+   * - Skew among the slice's port registers
+     - 23.1 ps
+     - 14.3 ps
+     - clock report of the slice build used in run R04
+   * - Top's tree at the slice clock pins
+     - about 201 ps
+     - about 119 ps
+     - run R04
+   * - Largest gap between registers across a slice boundary (estimate)
+     - 16.6 ps
+     - 10.8 ps
+     - run R04, limit 30 ps
+
+The plan had put the slice's insertion delay at 250 ps. The gap across the
+boundaries is an estimate, because the top sees each slice through its abstract
+views.
+
+All slice outputs come from flops and all slice inputs end at flops, and the top
+drives and captures them from flops, so each side of a slice port owns about
+half of the 1,210 ps left after uncertainty. Every receiver on a slice boundary
+therefore drives ready from a flop, with a two-entry skid buffer behind it.
+
+``cmp_rsp_ready`` is the one slice input that does not come from a top flop. The
+top's link-output arbiter drives it combinationally from its grant and the
+carrying slice's ``ft_rsp_in_ready``. A registered ready there would need a
+two-entry receive buffer for each slice and a ninth cycle of compute read
+latency. The top times the whole path, from one slice's
+``cmp_rsp_valid`` through the arbiter to another slice's ``cmp_rsp_ready``,
+through the slices' timing views. After the tree it is the top's worst path at
++4.4 ps at SS, with 465 ps spent inside the sending slice and 276 ps of setup
+inside the receiving one (run R04). These figures rest on the slice's abstract
+and are estimates.
 
 Throughput figure
 -----------------
@@ -833,13 +982,180 @@ its last request is issued, and the testbench prints the window it used. Claims
 come in a burst at each subpass end and releases ride on compute accesses, so in
 steady state every check slot serves a counted access. The goal is at least
 3,960, which is 99% of the four accesses per cycle that the four slices can
-check.
+check. The sustained workload measures 3,976 over the window from cycle 612 to
+cycle 6,715 (run R06).
 
 
 Protocol models
 ---------------
 
-The ordering rules of this specification are model-checked with one model of the
-messages and one of the slice pipeline, at the smallest size at which requests
-collide. Their results, the decisions they required and what they leave out will
-be added here.
+The ordering rules of this specification were model-checked in Murphi before
+the slice RTL was written, with one model of the messages and one of the slice
+pipeline, clock by clock. ``make model`` runs both with four threads and at most
+300 s a run. Both work at the smallest size at which requests collide: two
+subpasses, two descriptors on one bin, one quad in each slice and a pending
+queue of two. A deadlock shows as a liveness failure, because from every
+reachable state the end of the tile must stay reachable.
+
+The message model has two slices, each holding one quad of the bin, one
+attachment with two pixels per quad, and two links with one launch credit each.
+The raster source sends writes and end markers in stream order. The dispatcher
+loads, closes, claims, holds claims at the limit, retires, launches in load order
+with the earlier-live rule and handles done. Each workgroup reads and writes
+its quads, releases each once and sends done, and a slice applies one message a
+step. A message that the receiver's state does not allow, such as a claim before
+its marker or a done for a slot that is not live, is an error. The model checks
+ownership (no write lands on a quad that an earlier subpass's workgroup still
+holds, and no compute access sees a later subpass's write), data and order
+(every pixel is written in the sequential order, and lw always names the
+subpass whose data is in the colour store), the counts (pc, pw, the outstanding
+claims and the credits stay within their limits, pw equals the parked entries
+and no copy exceeds pc) and liveness.
+
+The pipeline model has one slice, one quad and one attachment with two pixels.
+Each cycle the environment may offer a raster write or end marker, a compute
+access of a launched workgroup and the dispatcher's next claim or claim end. The
+model has the input registers, S0 with aging and every hold, reservation,
+room and bubble condition stated above, S1 with the one-cycle forward, the
+pending queue with its copies and replay order, S2 and the merged write in S3.
+A shadow colour store is written in check order. The model checks that every
+check sees the latest scoreboard entry, that compute reads return the shadow's
+data, that the colour store is accessed once a cycle, that no queue overflows,
+the ownership and count checks of the message model, and liveness.
+
+Both models are cut down to finish within the time limit, and leave out the
+following:
+
+* The claim limit is 1 or 2 instead of 31. With a limit of 1 a held claim keeps
+  the later subpass from retiring, so the launch rule of DR-02 is never needed.
+  The message model therefore runs twice, with a limit of 1 and three raster
+  writes (holds, skips and a full queue) and with a limit of 2 and two raster
+  writes (DR-02).
+* Only two subpasses. The second failure described in DR-01, a subpass 2 write
+  passing a live subpass 1 claim, needs three.
+* In the message model compute writes cover the whole quad.
+* The pipeline model has one quad and one attachment with two pixels, so the
+  forward's address compare always matches and a claim takes one check slot
+  instead of eight. Aging starts after one cycle instead of eight. A workgroup
+  makes at most two accesses and counts as done once its last access has passed
+  S1. Skid buffers are single registers, the response queues keep two entries
+  with ready always high, and the other slices, the crossbar and the top are
+  part of the environment.
+* Tile turnover, clear, reset, BIST, error flags and the port errors.
+* Starvation is not checked, because the liveness property asks only that the
+  end stays reachable. The testbench measures it instead: an access behind a
+  raster stream in one slice was answered after 25 cycles (run R06).
+
+.. list-table:: Model runs (run R08)
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - messages, claim limit 1, three raster writes
+     - 741,809
+     - 48 s
+     - pass
+   * - messages, claim limit 2, two raster writes
+     - 946,607
+     - 81 s
+     - pass
+   * - pipeline
+     - 998,171
+     - 171 s
+     - pass
+   * - seeded faults (each fix of DR-01 to DR-04, the marker hold in S1, the forward and the partial-write bubble removed in turn)
+     -
+     - under 180 s each
+     - every one caught
+
+Findings
+~~~~~~~~
+
+The models found no counterexample against the rules as now specified. Writing
+and running them led to four findings.
+
+F1. The raster hold started one cycle late. It was first worded as a hold while
+the marker and claim-end counts differ, but the marker count rises only as the
+marker leaves S1. A write of subpass s+1 right behind the marker of s was taken
+in the marker's S1 cycle, reached the check before any claim of s existed, did
+not park and overwrote a quad that a workgroup of s had yet to read. The slice
+RTL already held raster requests in that cycle, and the hold now includes an end
+marker in S1 (see Slice pipeline).
+
+F2. Two-entry response queues let S0 take at most two raster writes in any
+three cycles and two compute accesses in any four, because S0 counts room from
+registers only. The slice therefore has three raster and four compute response
+entries (see Slice pipeline). This affects throughput, not order, so the models
+keep two.
+
+F3. The partial-write bubble must be decided in S0 while the write is in S1,
+before S1 knows whether a raster write parks. The bubble is therefore left for
+every partial write in S1, parked or not, and the slot may go to a request
+without a colour store access. The model passes with either choice for that
+slot, and fails without the bubble.
+
+F4. A claim limit scaled to 1 hides DR-02, which is why the message model runs
+in two configurations. For the same reason the testbench's DR-02 case must keep
+the bin's outstanding claims plus k at or below 31, or it never exercises the
+launch rule either.
+
+The models also confirmed some points that follow from the rules. The retire
+condition, no write of r or earlier in S1, includes a replay in S1, whose entry
+is still valid then. A standalone release passes S2 without a colour store access
+and takes a compute response entry, so compute responses leave in check order.
+The one-cycle forward is enough, and without it the first back-to-back pair on
+a quad fails. The reservation rule never let a write reach the check with the
+queue full, and the copy never exceeded pc. A release never
+counts down a copy for a claim made after the write parked, because the raster
+hold keeps later writes out until every claim of the earlier subpass has been
+applied. This is what makes the fix of DR-01 sound.
+
+Writing the models needed these decisions:
+
+* In the message model a compute access is checked in the step in which it is
+  issued, and the dispatcher reads each slice's retire condition directly.
+  Nothing else can see an access between issue and check, and the registered
+  retire level only delays a condition that never falls.
+* A descriptor that would pass the scaled claim limit is never loaded, as the
+  dispatcher skips the 32nd.
+* Colour store values are writer identities. Compute writes of one subpass may
+  land in any order, and every other write must follow the sequential order.
+* In the pipeline model an offer enters its input register at the end of the
+  cycle in which the register is free, a launch and the workgroup's first access
+  are one event, and the response queues are read out before the cycle's
+  responses enter.
+
+Each counterexample has a case in the top-level testbench. The case for F1 is
+being added and was not part of run R06.
+
+.. list-table:: Counterexamples and their testbench runs
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Counterexample
+     - Model run
+     - Testbench run
+   * - DR-01, replay that tests the claims again
+     - messages and pipeline
+     - ``+test=order_bins``
+   * - DR-02, launch while an earlier subpass is live on the bin
+     - messages, claim limit 2
+     - ``+test=order_bins``
+   * - DR-03, a raster write taken on the last free entry
+     - pipeline
+     - ``+test=limits``
+   * - DR-04, hold lifted at claim issue, marker on its own path
+     - messages and pipeline
+     - ``+test=order_bins``
+   * - F1, no hold while the marker is in S1
+     - pipeline
+     - ``+test=order_bins``, END(s) then WRITE(s+1) back to back on a quad with
+       subpass s descriptors
+   * - forward removed
+     - pipeline
+     - ``+test=latency``, back-to-back accesses to one quad
+   * - bubble removed
+     - pipeline
+     - ``+test=latency``, back-to-back partial writes to one quad

@@ -114,10 +114,10 @@ Slice port budgets
 All slice outputs come from flops, all slice inputs end at flops, and the top
 drives and captures them from flops. Each side of a boundary therefore owns
 about half of the cycle. The top's tree delivers ``clk`` to the slice's clock pin
-early enough to cancel the slice's own insertion delay (planned at 250 ps at SS),
-so registers on both sides of the boundary see the same mean arrival. The slice
-budgets count from the slice's own mean register arrival, so the insertion delay
-itself does not enter them.
+early enough to cancel the slice's own insertion delay (216.0 ps at SS and
+114.4 ps at FF on the routed slice, run R04), so registers on both sides of the
+boundary see the same mean arrival. The slice budgets count from the slice's own
+mean register arrival, so the insertion delay itself does not enter them.
 
 With a period of 1250 ps, 40 ps of setup uncertainty (counted once, at the
 capturing register) and up to 30 ps of clock skew between the registers on the
@@ -153,6 +153,16 @@ Slice ports                            Input min/max Output        Modes
 ``scan_in``, ``scan_out``              0/1000        0/1000        func, bist
 ``scan_in``, ``scan_out``              0/5000        0/5000        shift
 ====================================== ============= ============= ==========
+
+``cmp_rsp_ready`` is the one slice input that no top flop drives. The top's
+link-output arbiter makes it combinationally from its grant and the carrying
+slice's ``ft_rsp_in_ready``, so its 620 ps input delay is shared with the
+arbiter logic, which is driven by the other slices' ``cmp_rsp_valid`` outputs.
+The two slice budgets alone would leave the top about 30 ps on this path, so the
+slices must use less than their share there, which their own budgets do not
+enforce. The top's flat timing closes the path, and after the tree it is the top's worst path, with 465 ps inside the
+sending slice, 276 ps of setup inside the receiving one and +4.4 ps of slack at
+SS (run R04, an estimate on the slice's abstract).
 
 The scan pins follow the top's scan budgets plus up to 500 ps (1000 ps in shift)
 for the top's wiring from its south pins to the slice, skew included. In
