@@ -279,7 +279,7 @@ def main():
         net = pending.pop()
         for instance, pin in readers.get(net, []):
             master = components.get(instance, {}).get("master", "")
-            if pin == "A" and re.match(r"(BUF|INV)", master):
+            if pin == "A" and re.match(r"(BUF|INV|CKINV)", master):
                 pending.append(net_of_output.get(instance))
             elif pin == "SE":
                 reached.add(instance)

@@ -113,8 +113,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Cells are not yet on rows after global placement, so the grid is checked
-# for its own shapes and the macros only.
+# The grid is checked for its own shapes and the macros; the cells' supply
+# pins are counted above.
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -floorplanning} message]} {
     puts "unconnected supply: $net grid: $message"

@@ -191,9 +191,10 @@ while {[llength $pending] > 0} {
   set pending [lrange $pending 1 end]
   while {[llength [set loads [input_loads $net]]] > $fanout} {
     foreach group [split_by_place $loads $fanout] {
-      set name "scan_en_tree_$added"
-      set branch [odb::dbNet_create $block $name]
-      set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] $name]
+      # The net must not share the buffer's name: the parasitics file names
+      # a net's inner nodes NET:N, which would read as pins of the buffer.
+      set branch [odb::dbNet_create $block "scan_en_branch_$added"]
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "scan_en_tree_$added"]
       set xs [lmap load $group {lindex $load 1}]
       set ys [lmap load $group {lindex $load 2}]
       $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
@@ -211,7 +212,7 @@ while {[llength $pending] > 0} {
   }
   foreach load [input_loads $net] {
     set inst [[lindex $load 0] getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
       lappend pending [[$inst findITerm Y] getNet]
       incr buffers
     } else {

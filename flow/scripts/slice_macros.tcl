@@ -1,5 +1,9 @@
 # Macro placement. The colour stores stand against the outer edge, one in
-# each corner, turned MY so their pins face the core. The scoreboards stand
+# each corner, turned so their pins face the core: MY at the bottom and R180
+# at the top, so the two are mirror images and each one's 256 read data pins
+# lie at the slice's end, away from the gap between them. Left at its foot,
+# the upper store's read data all turned down past its corner into the gap,
+# more wires than global routing had tracks for there. The scoreboards stand
 # level with them, pins facing west, so the check logic sits in the channel
 # between the two pin edges. The channel holds the halos and the hold-buffer
 # depth in front of both pin edges.
@@ -15,6 +19,60 @@ set row_height 0.27
 # Snaps a position to the site and row grid of the core.
 proc on_grid {value origin step} {
   return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+
+# A macro's M4 pins stand on the M4 track pitch counted from its origin,
+# and the M4 tracks start at the die origin. So the macro's y must put its
+# pins on those tracks as well as on a row, or the router finds no access to
+# any of them. The phase is where the tracks fall against the macro's origin
+# for its orientation; the search walks rows down (or up) from the value.
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set track_offset [lindex $tracks 0]
+set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+
+proc pin_phase {master orientation} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+          if {$orientation in {MX R180}} {
+            set centre [expr {[$master getHeight] - $centre}]
+          }
+          return [expr {($::track_offset - $centre) % $::track_pitch}]
+        }
+      }
+    }
+  }
+  error "[$master getName] has no M4 signal pin"
+}
+
+proc on_pin_grid {value origin step phase direction} {
+  set step_dbu [ord::microns_to_dbu $step]
+  set target [ord::microns_to_dbu $value]
+  set y [ord::microns_to_dbu [on_grid $value $origin $step]]
+  set move [expr {$direction eq "up" ? $step_dbu : -$step_dbu}]
+  if {($direction eq "up" && $y < $target) || ($direction ne "up" && $y > $target)} {
+    incr y $move
+  }
+  for {set tries 0} {$tries < $::track_pitch} {incr tries} {
+    if {($y - $phase) % $::track_pitch == 0} {
+      return [ord::dbu_to_microns $y]
+    }
+    incr y $move
+  }
+
+  # No row puts the pins on tracks (a macro whose height is no multiple of
+  # the pitch, flipped), so the macro leaves the row grid; the halo cuts the
+  # rows around it wherever it stands.
+  set y [expr {$target - (($target - $phase) % $::track_pitch)}]
+  if {$direction eq "up" && $y < $target} {
+    incr y $::track_pitch
+  }
+  return [ord::dbu_to_microns $y]
 }
 
 proc macros_of {master_pattern} {
@@ -43,12 +101,12 @@ set colour_master [[$block findInst [lindex $colour_stores 0]] getMaster]
 set colour_width [ord::dbu_to_microns [$colour_master getWidth]]
 set colour_height [ord::dbu_to_microns [$colour_master getHeight]]
 set colour_x [on_grid $core_left $core_left $site_width]
-set colour_y [list $core_bottom [on_grid [expr {$core_top - $colour_height}] $core_bottom $row_height]]
-if {[lindex $colour_y 1] + $colour_height > $core_top} {
-  set colour_y [lreplace $colour_y 1 1 [expr {[lindex $colour_y 1] - $row_height}]]
-}
-foreach name $colour_stores y $colour_y {
-  place_macro -macro_name $name -location [list $colour_x $y] -orientation MY -exact
+set colour_orientations {MY R180}
+set colour_y [list \
+  [on_pin_grid $core_bottom $core_bottom $row_height [pin_phase $colour_master MY] up] \
+  [on_pin_grid [expr {$core_top - $colour_height}] $core_bottom $row_height [pin_phase $colour_master R180] down]]
+foreach name $colour_stores y $colour_y orientation $colour_orientations {
+  place_macro -macro_name $name -location [list $colour_x $y] -orientation $orientation -exact
 }
 
 # scoreboards, centred on their colour store
@@ -57,7 +115,8 @@ set score_height [ord::dbu_to_microns [$score_master getHeight]]
 set score_x [on_grid [expr {$colour_x + $colour_width + $channel}] $core_left $site_width]
 foreach name $scoreboards y $colour_y {
   set centre [expr {$y + $colour_height / 2.0 - $score_height / 2.0}]
-  place_macro -macro_name $name -location [list $score_x [on_grid $centre $core_bottom $row_height]] -orientation R0 -exact
+  set y [on_pin_grid $centre $core_bottom $row_height [pin_phase $score_master R0] down]
+  place_macro -macro_name $name -location [list $score_x $y] -orientation R0 -exact
 }
 
 foreach name [concat $colour_stores $scoreboards] {

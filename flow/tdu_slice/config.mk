@@ -15,6 +15,7 @@ export ADDITIONAL_LEFS  += $(MACRO_LEFS)
 export ADDITIONAL_LIBS  += $(MACRO_LIBS)
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY   = fake.*
 export MAX_ROUTING_LAYER = M6
 export SKIP_REPORT_METRICS = 1
@@ -54,5 +55,10 @@ export SCAN_CHAIN_LIMIT  = 350
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL       = $(FLOW_DIR)/scripts/cts_macro_clocks.tcl
 export POST_CTS_TCL      = $(FLOW_DIR)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.02
 export MACRO_CLOCK_PINS  = clk rclk wclk
+# Times are in ps. Flat timing at the top reads hold inside the slice a few
+# ps worse than the slice alone, so hold is repaired with that much in hand.
+export HOLD_SLACK_MARGIN = 5
+
+# grt
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/slice_grt.tcl
