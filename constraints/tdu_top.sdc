@@ -9,12 +9,12 @@ set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM and register file models have a typical view only, so their delays
+# The descriptor memory has a typical view only, so its delays
 # and checks are derated by 10% instead of 5%.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
-set_timing_derate -cell_check -early 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
-set_timing_derate -cell_check -late 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram7_128x64]
 
 # Outside drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -23,7 +23,7 @@ model = ["models/fakeram7_128x64.sv"]
 name = "tdu_slice"
 lef = "build/tdu_slice/abstract/tdu_slice.lef"
 gds = "build/tdu_slice/final/tdu_slice.gds"
-lib = { slow = "build/tdu_slice/abstract/tdu_slice_slow.lib", fast = "build/tdu_slice/abstract/tdu_slice_fast.lib" }
+lib = { slow = "build/tdu_slice/abstract/tdu_slice_slow.lib", typical = "build/tdu_slice/abstract/tdu_slice_typical.lib", fast = "build/tdu_slice/abstract/tdu_slice_fast.lib" }
 
 [[mode]]
 name = "func"
