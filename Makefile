@@ -1,7 +1,38 @@
 # Marooner-TDU
-.PHONY: all test model signoff clean
+.PHONY: all test test-function test-function-top test-function-slice test-slice test-top test-checks model signoff clean
 
 all: test
 
+BUILD ?= build
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/ci
+
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
+
+# landing check
+test: test-function test-slice test-top test-checks
+
+test-function: test-function-top test-function-slice
+
+test-function-top:
+	$(SIGNOFF) run signoff/tdu_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/top-function
+
+test-function-slice:
+	$(SIGNOFF) run signoff/tdu_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/slice-function
+
+test-slice: slice-ci
+	$(SIGNOFF) run signoff/tdu_slice.toml -j $(THREADS) --early $(BUILD)/tdu_slice/placed/tdu_slice.def --out $(CI_OUT)/slice-early
+
+test-top: top-synth
+	$(SIGNOFF) run signoff/tdu_top.toml -j $(THREADS) --early $(BUILD)/tdu_top/synth/tdu_top.v --out $(CI_OUT)/top-early
+
+test-checks: slice-floorplan-check-case check-reset-x check-reset-x-case check-scan-slice check-scan-slice-case
+
+# protocol models, outside CI
+model:
+	model/run.sh
+
+clean:
+	rm -rf $(BUILD)/tdu_slice $(BUILD)/tdu_top $(CI_OUT)
