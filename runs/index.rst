@@ -1,0 +1,92 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - R01
+     - both
+     - synthesis
+     - +8 slice, +3 top (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 3,423 slice cells
+   * - R02
+     - slice
+     - global placement
+     - +4.7
+     - 0
+     - 
+     - 
+     - 
+     - 4,220 cells
+   * - R03
+     - top
+     - global route (placement)
+     - 
+     - 
+     - 
+     - 1,698 at 70 um, 60 at 73 um
+     - 
+     - 
+   * - R04
+     - top
+     - clock tree
+     - +4.4
+     - 0
+     - +14.4
+     - 22
+     - 
+     - 6,745 cells
+   * - R05
+     - slice
+     - GDS, partial sign-off
+     - +22.3
+     - 0
+     - +6.8
+     - 6 edges of one track
+     - 0 (router)
+     - 4,540.7 cells
+   * - R06
+     - top RTL
+     - testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R07
+     - top RTL
+     - mutation check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R08
+     - protocol
+     - models
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+Records: ``r01_first_synthesis.rst`` to ``r08_protocol_models.rst`` beside
+this file. Timing figures are at SS in func, hold at FF. Figures into and out
+of the slices at the top rest on the slice's abstract views and are
+estimates.
