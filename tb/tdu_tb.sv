@@ -296,6 +296,8 @@ module tdu_tb;
   int measured_raster;
   int measured_compute;
   int max_aged_latency;
+  int min_stream_latency;
+  int max_stream_latency;
 
   // throughput of the sustained workload
   bit     workload_counting;
@@ -612,6 +614,25 @@ module tdu_tb;
       latency = int'(cycle - p.accept_cycle);
       if (latency > max_aged_latency) begin
         max_aged_latency = latency;
+      end
+      if (latency > 9 + 4 * AGE_LIMIT) begin
+        fail($sformatf("link %0d response kind %0d waited %0d cycles behind a raster stream", l, e.kind, latency));
+      end
+    end
+    // A compute access that meets an unbroken raster stream in its slice waits AGE_LIMIT cycles at
+    // the head of its queue before it may win, on top of the eight register stages of the trip.
+    if (p.request.measure == 3) begin
+      int latency;
+      latency = int'(cycle - p.accept_cycle);
+      if (min_stream_latency < 0 || latency < min_stream_latency) begin
+        min_stream_latency = latency;
+      end
+      if (latency > max_stream_latency) begin
+        max_stream_latency = latency;
+      end
+      if (latency < 8 + AGE_LIMIT - 2) begin
+        fail($sformatf("link %0d response kind %0d after %0d cycles overtook a raster stream before aging",
+                       l, e.kind, latency));
       end
       if (latency > 9 + 4 * AGE_LIMIT) begin
         fail($sformatf("link %0d response kind %0d waited %0d cycles behind a raster stream", l, e.kind, latency));
@@ -1564,6 +1585,9 @@ module tdu_tb;
     if (max_aged_latency > 0) begin
       $display("latency behind a raster stream: %0d cycles", max_aged_latency);
     end
+    if (max_stream_latency > 0) begin
+      $display("reads meeting a raster stream: %0d to %0d cycles", min_stream_latency, max_stream_latency);
+    end
     $display("launches per link: %0d %0d %0d %0d, most live on one link: %0d %0d %0d %0d",
              launches[0], launches[1], launches[2], launches[3],
              max_live_on_link[0], max_live_on_link[1], max_live_on_link[2], max_live_on_link[3]);
@@ -2182,6 +2206,58 @@ module tdu_tb;
     wait_quiet("done after writes");
   endtask
 
+  // A single parked write holds the retire of its subpass. One slice at a time parks a write of the
+  // next subpass under the claim of a subpass-0 workgroup, and its subpass may retire only after the
+  // workgroup has released the quad.
+  task automatic case_retire_hold();
+    tdu_tb_program prog;
+    tdu_tb_step st;
+    int skip [$];
+    int base;
+
+    prog = new();
+    for (int s = 0; s < 4; s++) begin
+      st = prog.add(LREQ_RELEASE, bin_quad(7, s, 0), 1'b0, 4'hF, 1'b0, '0);
+      st.gate = 50 + s;
+      skip.push_back(s * 8);
+    end
+    add_releases(prog, 7, skip);
+    base = launches[2];
+    disp_load(0, 7, 2, new_program(prog));
+    disp_close(0);
+    void'(raster_end(0));
+    wait_launches(2, base + 1, "retire hold workgroup");
+
+    for (int s = 0; s < 4; s++) begin
+      int write_id;
+      int end_id;
+      int first;
+      bit retired;
+      first = retired_events.size();
+      write_id = raster_write(bin_quad(7, s, 0), 1'b0, 4'hF, s + 1, rng.data256());
+      end_id = raster_end(s + 1);
+      disp_close(s + 1);
+      wait_raster(end_id, "end of a subpass with a parked write");
+      tick(150);
+      if (!rast_results.exists(write_id) || rast_results[write_id].parked !== 1'b1) begin
+        fail($sformatf("write of subpass %0d in slice %0d not parked under a claim", s + 1, s));
+      end
+      if (retired_events.size() != first) begin
+        fail($sformatf("subpass %0d retired while its write was parked in slice %0d", s + 1, s));
+      end
+      gate_open[50 + s] = 1'b1;
+      retired = 1'b0;
+      for (int t = 0; t < 400 && !retired; t++) begin
+        tick(1);
+        retired = retired_events.size() > first;
+      end
+      if (!retired) begin
+        fail($sformatf("subpass %0d did not retire after its parked write was released", s + 1));
+      end
+    end
+    wait_quiet("retire hold");
+  endtask
+
   task automatic test_order();
     order_check = 1'b1;
     case_claims_before_launch();
@@ -2193,7 +2269,9 @@ module tdu_tb;
     case_close();
     tile_turnover("CLOSE order");
     case_done_order();
-    check_registers("done after writes");
+    tile_turnover("done after writes");
+    case_retire_hold();
+    check_registers("retire hold");
   endtask
 
   // ------------------------------------------------------------------
@@ -2432,6 +2510,131 @@ module tdu_tb;
     model.control_write(32'h40);
   endtask
 
+  // An unbroken raster stream into each slice in turn, and a read from another link into the same
+  // slice that meets the stream. The read must neither overtake the stream before it has aged nor
+  // wait much longer.
+  task automatic case_raster_priority();
+    int reads [4];
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 80; i++) begin
+        int rest;
+        rest = i / 8;
+        void'(raster_write(bin_quad(12 + rest % 4, s, (i / 2) % 4), 1'(i % 2), 4'hF, 0, rng.data256()));
+      end
+      tick(30);
+      reads[s] = link_send((s + 1) % 4, LREQ_READ, bin_quad(s, s, 0), 1'b0, 4'hF, 0, 1'b0, '0, 0, 3);
+      wait_link(reads[s], "read meeting a raster stream");
+      wait_quiet("raster stream into one slice");
+    end
+    void'(raster_end(0));
+    disp_close(0);
+    wait_quiet("raster streams");
+    if (max_stream_latency == 0) begin
+      fail("no read measured against a raster stream");
+    end
+  endtask
+
+  // Releases of one bin for a queue-age round: the first entries, then the quad of the last entry,
+  // then the rest.
+  function automatic tdu_tb_program queue_age_program(int bin, int freed, int gate);
+    tdu_tb_program prog;
+    tdu_tb_step st;
+    prog = new();
+    for (int s = 0; s < 4; s++) begin
+      for (int n = 0; n < freed; n++) begin
+        st = prog.add(LREQ_RELEASE, bin_quad(bin, s, n / 2), 1'(n % 2), 4'hF, 1'b0, '0);
+        st.gate = gate;
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      st = prog.add(LREQ_RELEASE, bin_quad(bin, s, 3), 1'b1, 4'hF, 1'b0, '0);
+      st.gate = gate + 1;
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int n = freed; n < 7; n++) begin
+        void'(prog.add(LREQ_RELEASE, bin_quad(bin, s, n / 2), 1'(n % 2), 4'hF, 1'b0, '0));
+      end
+    end
+    return prog;
+  endfunction
+
+  // One round in every slice. Eight writes fill the pending queue, the last one covering pixel 0 of
+  // quad 3, attachment 1. The first entries drain, and the freed entries take second writes to
+  // quads that still have a parked write, then writes to the other pixels of quad 3. One release
+  // frees every entry of quad 3 at once. They must replay one at a time and oldest first, although
+  // the oldest sits in the last entry, and each must write only its own pixels.
+  task automatic queue_age_round(int bin, int freed, int refill, int gate, int program_id);
+    int ids [$];
+    for (int n = 0; n < 8; n++) begin
+      for (int s = 0; s < 4; s++) begin
+        ids.push_back(raster_write(bin_quad(bin, s, n / 2), 1'(n % 2), (n == 7) ? 4'b0001 : 4'hF, 1, rng.data256()));
+      end
+    end
+    foreach (ids[i]) begin
+      wait_raster(ids[i], "write filling the pending queue");
+      if (rast_results[ids[i]].parked !== 1'b1) begin
+        fail("write under a claim of the previous subpass not parked");
+      end
+    end
+    gate_open[gate] = 1'b1;
+    tick(120);
+    ids.delete();
+    for (int n = freed; n < freed + refill; n++) begin
+      for (int s = 0; s < 4; s++) begin
+        ids.push_back(raster_write(bin_quad(bin, s, n / 2), 1'(n % 2), 4'hF, 1, rng.data256()));
+      end
+    end
+    for (int p = 1; p <= freed - refill; p++) begin
+      for (int s = 0; s < 4; s++) begin
+        ids.push_back(raster_write(bin_quad(bin, s, 3), 1'b1, 4'b0001 << p, 1, rng.data256()));
+      end
+    end
+    foreach (ids[i]) begin
+      wait_raster(ids[i], "write parking in a freed entry");
+      if (rast_results[ids[i]].parked !== 1'b1) begin
+        fail("write behind a parked write or under a claim not parked");
+      end
+    end
+    gate_open[gate + 1] = 1'b1;
+    wait_program(program_id, "pending queue age round");
+
+    // the next round needs every entry free again
+    for (int t = 0; t < 2000; t++) begin
+      if (model.slices[0].queue.size() + model.slices[1].queue.size() + model.slices[2].queue.size() +
+          model.slices[3].queue.size() == 0) begin
+        break;
+      end
+      tick(1);
+    end
+    tick(60);
+  endtask
+
+  task automatic case_queue_age();
+    int base;
+    int first;
+    int second;
+    base = launches[1];
+    first = new_program(queue_age_program(10, 4, 56));
+    second = new_program(queue_age_program(11, 3, 58));
+    disp_load(0, 10, 1, first);
+    disp_load(0, 11, 1, second);
+    disp_close(0);
+    void'(raster_end(0));
+    wait_launches(1, base + 2, "queue age workgroups");
+    queue_age_round(10, 4, 3, 56, first);
+    queue_age_round(11, 3, 0, 58, second);
+    void'(raster_end(1));
+    disp_close(1);
+    for (int b = 10; b < 12; b++) begin
+      for (int n = 0; n < 8; n++) begin
+        for (int s = 0; s < 4; s++) begin
+          void'(link_send(s, LREQ_READ, bin_quad(b, s, n / 2), 1'(n % 2), 4'hF, 1, 1'b0, '0));
+        end
+      end
+    end
+    wait_quiet("read back of bins 10 and 11");
+  endtask
+
   task automatic test_limits();
     order_check = 1'b1;
     case_descriptor_count();
@@ -2442,6 +2645,10 @@ module tdu_tb;
     tile_turnover("launch credits");
     case_credit_register();
     tile_turnover("credit register");
+    case_raster_priority();
+    tile_turnover("raster priority");
+    case_queue_age();
+    tile_turnover("pending queue age");
   endtask
 
   // ------------------------------------------------------------------
@@ -2464,6 +2671,32 @@ module tdu_tb;
     add_releases(prog, 9, skip);
     return prog;
   endfunction
+
+  // The longest tile, 63 subpasses. Workgroups in subpasses 17 and 62 read the quads that the raster
+  // port wrote in their own subpass, so every count of markers, claim ends and retired subpasses
+  // has to reach its top bits.
+  task automatic case_long_tile();
+    int first;
+    first = retired_events.size();
+    for (int s = 0; s < 63; s++) begin
+      if (s == 17 || s == 62) begin
+        disp_close(s - 1);
+        disp_load(s, 11, s % 4, new_program(read_release_program(11, -1)));
+        for (int t = 0; t < 8; t++) begin
+          void'(raster_write(bin_quad(11, t % 4, t / 4), 1'(t / 4), 4'hF, s, rng.data256()));
+        end
+      end else begin
+        void'(raster_write_random(bin_quad(s % 11, s % 4, (s / 4) % 4), s % 2, 50, s));
+      end
+      void'(raster_end(s));
+    end
+    disp_close(62);
+    wait_quiet("63 subpasses");
+    if (retired_events.size() - first != 63) begin
+      fail($sformatf("%0d RETIRED events in a tile of 63 subpasses", retired_events.size() - first));
+    end
+    tile_turnover("63 subpasses");
+  endtask
 
   task automatic test_tile();
     tdu_tb_program prog;
@@ -2507,8 +2740,9 @@ module tdu_tb;
     // events held while eight descriptors are skipped
     skipped_before = skipped_events;
     evt_hold = 1'b1;
+    // distinct subpasses, so an event that is lost or repeated inside the queue shows
     for (int i = 0; i < 8; i++) begin
-      disp_load(0, i, 0, 0);
+      disp_load(2 + i, i, 0, 0);
     end
     tick(120);
     evt_hold = 1'b0;
@@ -2552,10 +2786,10 @@ module tdu_tb;
       void'(raster_write_random(bin_quad(9, t % 4, t / 4), 0, 50, 0));
     end
     void'(raster_end(0));
-    wait_quiet("empty tiles");
-    check_registers("empty tiles");
-    if (tile_events != 6) begin
-      fail($sformatf("%0d TILE events, expected 6", tile_events));
+    tile_turnover("empty tiles");
+    case_long_tile();
+    if (tile_events != 8) begin
+      fail($sformatf("%0d TILE events, expected 8", tile_events));
     end
   endtask
 
@@ -2830,6 +3064,13 @@ module tdu_tb;
     run_bist(17'd0, "fault removed");
     set_fault(second);
     run_bist(17'd1 << second, $sformatf("fault in macro %0d", second));
+
+    // one faulty bit in every macro at once, which each collar must report on its own
+    tdu_macro_fault_pkg::fault_path_a = "u_macro";
+    tdu_macro_fault_pkg::fault_path_b = "";
+    tdu_macro_fault_pkg::fault_word = 37;
+    tdu_macro_fault_pkg::fault_bit = 45;
+    run_bist(17'h1_FFFF, "fault in every macro");
     tdu_macro_fault_pkg::fault_enable = 1'b0;
   endtask
 
@@ -3067,6 +3308,8 @@ module tdu_tb;
     measured_raster = 0;
     measured_compute = 0;
     max_aged_latency = 0;
+    min_stream_latency = -1;
+    max_stream_latency = 0;
     workload_counting = 1'b0;
     workload_first_request = -1;
     workload_last_request = 0;
