@@ -68,7 +68,7 @@ Runs
      - 
      - 
    * - R07
-     - top RTL
+     - both RTL
      - mutation check
      - 
      - 

@@ -1,5 +1,5 @@
-R07 Mutation check at the top
-=============================
+R07 Mutation check at both levels
+=================================
 
 ``signoff run signoff/tdu_top.toml --only mutants`` (14 minutes on 4 cores)
 caught 23 of 30 mutants over all modules (76.7%, the bar is 85%) and 18 of 20
@@ -36,4 +36,42 @@ in control logic (the bar is 70%).
      - ``tdu_slice_issue.sv`` compute aging
      - the cycle at which a compute access overtakes a raster stream
 
-Each survivor gets a better test; the design is not changed for any of them.
+Each survivor got a better test; the design was not changed for any of them.
+The slice's own draw (7 minutes) caught 26 of 30 and 15 of 20 at first.
+
+.. list-table:: After the new testbench cases (default draw)
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - ``tdu_top``
+     - 26 of 30 (was 23)
+     - 19 of 20 (was 18)
+   * - ``tdu_slice``
+     - 27 of 30 (was 26)
+     - 17 of 20 (was 15)
+
+Mutants 13, 15, 25 and 100 at the top and 19, 97 and 102 in the slice are now
+caught (a parked write holding RETIRED, a tile of 63 subpasses, events of
+eight subpasses queued under back-pressure, a read meeting a long raster
+stream, a stuck bit in all 17 macros at once, a refilled pending queue). The
+rest survive, and by our reading of the specification no test within it can
+show them:
+
+- top 6 (a collar's last-issue flag without reset) differs only for a reset one
+  edge long, and the reset must be held for at least four cycles;
+- top 7 and 102 are extra scoreboard reads whose data nothing uses;
+- top 9 is the full flag of a wait FIFO that the issue stage never fills, as
+  an assertion in the RTL states;
+- top 24 changes only the order of raster responses under contention, which
+  the specification leaves free;
+- slice 3 writes, during BIST, the value the march expects; slice 11 needs 64
+  end markers in a tile (at most 63 pass); slice 27 moves a replay by one
+  cycle, which the specification leaves free; slice 92 needs a tile start
+  without the CLOSE that the tile sequence requires; slice 98 needs a BIST
+  start during a run, which is not specified; slice 104 is a ready that the
+  dispatcher never tests while a slice clears.
+
+The top stands exactly at its bar, so a change that costs one more catch
+there fails CI.
