@@ -76,6 +76,15 @@ Runs
      - 
      - 
      - 
+   * - R09
+     - slice
+     - GDS, power and ir
+     - +24.5
+     - 0
+     - +6.2
+     - 10 edges of one track
+     - 0 (router)
+     - 
    * - R08
      - protocol
      - models
@@ -86,7 +95,7 @@ Runs
      - 
      - 
 
-Records: ``r01_first_synthesis.rst`` to ``r08_protocol_models.rst`` beside
+Records: ``r01_first_synthesis.rst`` to ``r09_slice_ir.rst`` beside
 this file. Timing figures are at SS in func, hold at FF. Figures into and out
 of the slices at the top rest on the slice's abstract views and are
 estimates.
