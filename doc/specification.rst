@@ -904,6 +904,12 @@ one of its M6 supply pins, so its own drop stays small. The drops of the two
 levels add, so the 3% static IR-drop limit is shared as 0.5% (3.2 mV) in the
 slice and 2.5% (15.8 mV) in the top. SLVT cells are capped at 25% of all cells.
 
+Each scoreboard has three pairs of wide M5 straps of its own (0.216 um at a
+2.7 um pitch, one pair over the macro's middle) with the wide M4-M5 bar vias.
+The core straps alone crossed a scoreboard only twice a net through two-cut
+vias, and its 6.3 mA a net then dropped 0.67% of the supply (run R09). With
+the strap pairs the slice's worst drop is 0.33% (run R09).
+
 Sign-off takes each macro's power from its Liberty file and adds the configured
 figure. At 800 MHz the Liberty gives 2.28 mW for a 64x256 and for the 128x64, so
 we add 2.72 mW and 0.72 mW to reach the required 5 mW and 3 mW. The 64x64's
@@ -912,7 +918,8 @@ figure although the requirement counts 2 mW. The 17 macros thus come to
 78.4 mW against the required 59 mW, which makes the IR check harder, not easier.
 The SRAMs' clock pins are never gated, so their Liberty power is what these
 figures assume. The top sees each slice as a macro, so its sign-off configuration
-gives ``tdu_slice`` a power figure taken from the slice's own sign-off power.
+gives ``tdu_slice`` a power figure taken from the slice's own sign-off power
+(30.3 mW on the slice's workload, 19.07 mW of it in its four macros, run R09).
 
 Clock tree
 ~~~~~~~~~~
