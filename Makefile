@@ -28,7 +28,13 @@ test-slice: slice-ci
 test-top: top-synth
 	$(SIGNOFF) run signoff/tdu_top.toml -j $(THREADS) --early $(BUILD)/tdu_top/synth/tdu_top.v --out $(CI_OUT)/top-early
 
-test-checks: slice-floorplan-check-case check-reset-x check-reset-x-case check-scan-slice check-scan-slice-case
+test-checks: slice-floorplan-check-case top-scan-check-case check-reset-x check-reset-x-case check-scan-slice check-scan-slice-case
+
+# every level to GDS, then sign-off and the own checks, outside CI
+signoff: slice-final slice-abstract top-final
+	$(SIGNOFF) run signoff/tdu_slice.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/tdu_top.toml -j $(THREADS)
+	$(MAKE) check-scan-slice-routed check-scan-top-routed check-reset-x-netlist flat-timing
 
 # protocol models, outside CI
 model:

@@ -61,7 +61,9 @@ tdu_top_HOOKS_2_3_floorplan_tapcell := $(FLOW_SCRIPTS)/top_tapcell.tcl
 tdu_top_HOOKS_2_4_floorplan_pdn := $(FLOW_SCRIPTS)/top_pdn.tcl $(FLOW_SCRIPTS)/top_pins.tcl
 tdu_top_HOOKS_3_3_place_gp := $(FLOW_SCRIPTS)/top_global_place.tcl $(FLOW_SCRIPTS)/top_strip_cells.tcl \
   $(FLOW_SCRIPTS)/top_scan_stitch.tcl
-tdu_top_HOOKS_4_1_cts := $(FLOW_SCRIPTS)/top_cts.tcl $(FLOW_SCRIPTS)/top_post_cts.tcl
+tdu_top_HOOKS_4_1_cts := $(FLOW_SCRIPTS)/top_cts.tcl $(FLOW_SCRIPTS)/top_post_cts.tcl \
+  $(FLOW_SCRIPTS)/top_scan_reorder.tcl
+tdu_top_HOOKS_5_1_grt := $(FLOW_SCRIPTS)/top_grt.tcl $(FLOW_SCRIPTS)/top_post_grt.tcl
 tdu_top_HOOKS_6_report := $(FLOW_SCRIPTS)/top_final_report.tcl
 
 # config.mk sections read by each stage
@@ -319,7 +321,8 @@ slice-signoff-partial: $(BUILD)/tdu_slice/final/tdu_slice.def $(BUILD)/tdu_slice
 	  --out $(BUILD)/signoff-slice-partial
 
 # top steps; CI runs top-synth and the early sign-off on its netlist
-.PHONY: top-synth top-floorplan top-place top-picture top-congestion top-power-sources top-early top-clock
+.PHONY: top-synth top-floorplan top-place top-picture top-congestion top-power-sources top-early top-clock \
+  top-scan-check top-scan-check-case top-grt top-route top-final top-routed-picture top-signoff-partial
 top-synth: $(tdu_top_SYNTH)/tdu_top.v
 top-floorplan: $(tdu_top_RESULTS)/2_floorplan.odb
 top-place: $(BUILD)/tdu_top/placed/tdu_top.def
@@ -336,3 +339,25 @@ $(BUILD)/tdu_top/clock/4_1_cts_slow.txt: $(tdu_top_RESULTS)/4_1_cts.odb $(FLOW_S
   $(BUILD)/tdu_slice/clock/6_final_slow.txt
 	CLOCK_BLOCK_REPORTS="tdu_slice=$(abspath $(BUILD))/tdu_slice/clock/6_final_@CORNER@.txt" \
 	  $(call clock_report,tdu_top,4_1_cts,$(FLOW_SCRIPTS)/top_clock_report.tcl)
+
+# top scan chains: lengths, clock domains, first stages and pass-through
+top-scan-check: $(BUILD)/tdu_top/placed/tdu_top.def
+	$(PYTHON) scripts/check_top_scan.py $<
+# The check must refuse the bad top kept among the test cases.
+top-scan-check-case:
+	! $(PYTHON) scripts/check_top_scan.py tests/cases/check_top_scan/bad_top.def \
+	  --config tests/cases/check_top_scan/config.mk --package tests/cases/check_top_scan/tdu_pkg.sv
+
+# top routing and final views; the GDS merge takes the routed slice
+top-grt: $(tdu_top_RESULTS)/5_1_grt.odb
+top-route: $(tdu_top_RESULTS)/5_route.odb
+$(tdu_top_RESULTS)/6_final.gds: $(BUILD)/tdu_slice/final/tdu_slice.gds
+top-final: $(BUILD)/tdu_top/final/tdu_top.def $(BUILD)/tdu_top/final/tdu_top.gds \
+  $(BUILD)/tdu_top/final/tdu_top_routed.png
+	$(PYTHON) scripts/check_top_scan.py $(BUILD)/tdu_top/final/tdu_top.def
+top-routed-picture: $(BUILD)/tdu_top/final/tdu_top_routed.png
+
+# Sign-off of the routed top, timing and layout checks only
+top-signoff-partial: $(BUILD)/tdu_top/final/tdu_top.def $(BUILD)/tdu_top/final/tdu_top.gds
+	$(SIGNOFF) run signoff/tdu_top.toml -j $(THREADS) --only slack,electrical,clocks,placement,routing \
+	  --out $(BUILD)/signoff-top-partial
