@@ -10,6 +10,7 @@ CI_OUT := $(BUILD)/ci
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/flat.mk
 
 # landing check
 test: test-function test-slice test-top test-checks
