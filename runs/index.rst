@@ -85,6 +85,24 @@ Runs
      - 10 edges of one track
      - 0 (router)
      - 
+   * - R10
+     - top
+     - GDS
+     - +33.8 (router)
+     - 0
+     - 0 violations
+     - 2 tracks
+     - 0 (router)
+     - 66,588 with slices
+   * - R11
+     - both
+     - flat timing, routed
+     - +100.6
+     - 0
+     - +6.3
+     - 
+     - 
+     - 
    * - R08
      - protocol
      - models
@@ -95,7 +113,7 @@ Runs
      - 
      - 
 
-Records: ``r01_first_synthesis.rst`` to ``r09_slice_ir.rst`` beside
+Records: ``r01_first_synthesis.rst`` to ``r11_flat_timing.rst`` beside
 this file. Timing figures are at SS in func, hold at FF. Figures into and out
 of the slices at the top rest on the slice's abstract views and are
 estimates.
