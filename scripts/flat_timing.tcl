@@ -217,7 +217,7 @@ step "clock arrival at the registers"
 foreach region $regions {
   dict set arrivals $region {}
 }
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
   set mid [clock_mid $pin]
   if {$mid ne ""} {
     dict lappend arrivals [region_of [full_name $pin]] $mid
@@ -344,7 +344,7 @@ path_table $out $paths "Worst setup paths across a slice boundary (ps)" $setup_c
 path_table $out $paths "Worst hold paths across a slice boundary (ps)" \
   [crossing_ends $boundary min $listed_paths] $listed_paths
 
-puts $out "Clock arrival at the registers (mean of early and late, rising edge, ps)"
+puts $out "Clock arrival at the clk registers (mean of early and late, rising edge, ps)"
 puts $out [format "  %-10s %9s %9s %9s %9s" region registers mean min max]
 foreach region $regions {
   set times [dict get $arrivals $region]
