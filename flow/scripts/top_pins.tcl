@@ -5,7 +5,7 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# Hooks run inside a procedure, so the helpers below read these as globals.
+# Hooks run inside a procedure, so the procedures below read these as globals.
 set ::pin_length 0.4
 
 # slices and spine
