@@ -5,7 +5,7 @@ A shader cluster places one Marooner-TDU between its fragment backend, its four
 shader cores and the GPU's command front end. The fragment backend drives the
 raster port, each shader core one link, the command front end the dispatch
 port, and the GPU's register ring passes through the ring node. The block is a
-hard macro of 320.922 x 250.020 um (run R04), with its pins on the edges
+hard macro of 332.910 x 250.020 um (run R10), with its pins on the edges
 below.
 
 .. list-table:: Pin edges

@@ -674,7 +674,7 @@ Sizes
      - 13,795 (R01, R04)
      - 41,623 (R04)
      - descriptor memory (361 um2), 4 slices
-     - 320.922 x 250.020 um (R04)
+     - 332.910 x 250.020 um (R10)
 
 The slice's placed cells include its port, scan-enable and repair buffers. The
 figures name the run records (R01 first synthesis, R02 slice placement, R04 top
@@ -734,7 +734,7 @@ Placement
    |   | slice 0  |        | slice 1  |   |
    | w |   R0     | spine  |   MY     | e |
    | e |          |        |          | a |
-   | s +----------+  73 um +----------+ s |
+   | s +----------+  85 um +----------+ s |
    | t | slice 2  |        | slice 3  | t |
    |   |   R0     |        |   MY     |   |
    +---+----------+--------+----------+---+
@@ -842,10 +842,11 @@ because they would need M6 or M8 to move sideways.
      - 38
      -
 
-The spine is 73.04 um wide, which carries the 3,167 nets at about 43 tracks per
-um. On the routed slice's views, with a 15% routing reserve on the upper layers,
-the first top placement left 22 tracks over, 16 of them at the midline, each
-beside free tracks (run R04).
+The first top placement used a 73.04 um spine, which carries the 3,167 nets at
+about 43 tracks per um and left 22 tracks over before the clock tree (run R04).
+The clock tree, its hold buffers and the timing repair took that to 1,134 tracks
+over at the midline, and the routed top therefore has an 84.94 um spine: 79 um
+still left 280 tracks over and 85 um left 28, each over by one (run R10).
 
 The raster registers sit at the spine's north end. The dispatcher, the
 descriptor memory, the BIST controller and the ring node sit at its south end,
@@ -855,15 +856,15 @@ insertion beside a macro, so a script puts a tap in every row of both strips.
 The north and south slices stand 4.146 um apart under a placement blockage. No
 channel is wider than 12 um.
 
-.. list-table:: Top outline (run R04)
+.. list-table:: Top outline (run R10)
    :header-rows: 1
 
    * - Direction
      - Parts
      - Total
    * - width
-     - 4.992 west strip + 118.962 slice + 73.038 spine + 118.962 slice + 4.968 east strip
-     - 320.922 um
+     - 4.992 west strip + 118.962 slice + 84.942 spine + 118.962 slice + 5.052 east strip
+     - 332.910 um
    * - height
      - 1.728 south rows + 121.23 slice + 4.146 gap + 121.23 slice + 1.686 north rows
      - 250.020 um

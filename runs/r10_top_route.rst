@@ -30,6 +30,12 @@ top skips that step and repairs setup and hold in its own global-route hook.
    * - Area and utilization (slices as macros)
      - 66,588 um2, 80% of the core
 
+The first placement's 73 um spine (R03, R04) left 1,134 tracks over at the
+midline once the clock tree, its hold buffers and the repairs were in. With
+the same netlist a 79 um spine left 280 and an 85 um spine 28, so the routed
+top has an 84.94 um spine and a die of 332.910 x 250.020 um, with 5% routing
+reserve on M5 to M7 instead of 15%.
+
 The GDS merges the routed slice's GDS. Sign-off's partial run of the top
 (slack, electrical, clocks, placement, routing) had not finished when this
 record was written, and DRC, LVS, power and IR drop of the top have not run.

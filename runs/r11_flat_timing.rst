@@ -36,11 +36,28 @@ top's link-output arbiter (+125.5 ps), the combinational ``cmp_rsp_ready``
 path that the specification names.
 
 The clock arrivals at the slices' registers average 360 to 375 ps at SS,
-against 383.8 ps for the top's registers. Between registers on the two sides
-of a boundary the gap is within 30 ps in most directions, but reaches
-34.7 ps from the top's crossbar arbiter into slice 1 and 31.6 ps into
-slice 3, which misses the plan's 30 ps. The larger gaps that the report
-lists (up to 165 ps) end on the clock pins of the top's clock gates, which sit
-early in the tree by design. The check fails on negative slack and on
+against about 387 ps for the top's ``clk`` registers. Between registers on the
+two sides of a boundary the gap is within 30 ps at FF (20 ps at most), but at
+SS five directions miss the plan's 30 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Widest gap at SS
+   * - slice 1 to top
+     - 43.1 ps (``cmp_rsp.out_valid`` to a link-output arbiter)
+   * - top to slice 1
+     - 34.7 ps
+   * - slice 0 to top
+     - 31.7 ps
+   * - top to slice 3
+     - 31.6 ps
+   * - slice 3 to top
+     - 30.6 ps
+
+The gaps are taken over the worst setup path of each of the 27,755 endpoints
+across a boundary; clock gates are not counted as capturing registers. The
+check reports these gaps and does not fail on them. The check fails on negative slack and on
 missing parasitics, and was seen to fail on a slice parasitics file with one
 net's resistance scaled up.

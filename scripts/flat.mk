@@ -9,17 +9,19 @@ FLAT_MODES := func shift bist
 FLAT_CORNERS := SS FF
 FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 
-# Each session runs on one thread, and make runs up to $(THREADS) of them
-# side by side.
+# Each session runs on one thread, and up to $(THREADS) of them run side by
+# side. Most of a session (reading, the SDC's arrival search, the path
+# searches) runs on one thread anyway.
 FLAT_SESSION_THREADS ?= 1
 
 # Share of each region's drivers that may lack parasitics. Both extractions
 # annotate every loaded net, so the limit only has to absorb a stray net.
 FLAT_UNANNOTATED_PCT ?= 0.1
 
-# inputs, from the sign-off runs of both levels
-FLAT_TOP_RUN ?= $(BUILD)/signoff-top-partial
-FLAT_SLICE_RUN ?= $(BUILD)/signoff-slice-partial
+# Inputs, from the whole sign-off runs of both levels. A partial run's
+# folder serves as well (FLAT_TOP_RUN=$(BUILD)/signoff-top-partial, say).
+FLAT_TOP_RUN ?= $(BUILD)/signoff/tdu_top
+FLAT_SLICE_RUN ?= $(BUILD)/signoff/tdu_slice
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RUN)/layout/final.v
 FLAT_TOP_PARASITICS ?= $(FLAT_TOP_RUN)/parasitics
 FLAT_TOP_DEF ?= $(FLAT_TOP_RUN)/layout/final.def
@@ -27,6 +29,9 @@ FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_RUN)/layout/final.v
 FLAT_SLICE_PARASITICS ?= $(FLAT_SLICE_RUN)/parasitics
 $(foreach slice,$(FLAT_SLICES),$(eval FLAT_PARASITICS_$(slice) ?= $(FLAT_SLICE_PARASITICS)))
 FLAT_ESTIMATE ?=
+
+# A placed top without its clock tree is timed with ideal clocks.
+FLAT_CLOCK_TREE_BUILT ?= 1
 
 # The layouts those runs were made from. A sign-off run older than its
 # layout holds a netlist and parasitics that the GDS no longer has.
@@ -81,8 +86,6 @@ export FLAT_PLACEMENT_AWK := \
       else if (turn == "S") turn = "R180"; else if (turn == "FS") turn = "MX"; \
       printf "%s {%s at %.3f %.3f um} ", $$2, turn, $$(i + 2) / unit, $$(i + 3) / unit } }
 
-FLAT_CLOCK_TREE_BUILT ?= 1
-
 flat_slice_spef = $(foreach slice,$(FLAT_SLICES),$(slice)=$(FLAT_PARASITICS_$(slice))/$(1).spef)
 
 # One report per mode and corner. The netlists and parasitics come from
@@ -108,7 +111,8 @@ flat-inputs:
 
 .PHONY: flat-timing flat-timing-estimate flat-timing-case flat-inputs $(FLAT_REPORTS)
 
-flat-timing: $(FLAT_REPORTS)
+flat-timing: flat-inputs
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j$(THREADS) $(FLAT_REPORTS)
 	@for report in $(FLAT_REPORTS); do tail -1 $$report; done
 	@test $$(for report in $(FLAT_REPORTS); do tail -1 $$report; done | grep -c '^FLAT TIMING PASS') -eq $(words $(FLAT_REPORTS))
 
@@ -121,7 +125,7 @@ FLAT_ESTIMATE_OUT := $(FLAT_OUT)/estimate
 
 $(FLAT_ESTIMATE_OUT)/tdu_top.spef: $(call flat_liberty,SS)
 	mkdir -p $(@D)
-	for file in $(FLAT_ESTIMATE_DEF) $(tdu_top_LEFS); do test -f $$file || { echo "missing $$file"; exit 1; }; done
+	for file in $(FLAT_ESTIMATE_DEF) $(tdu_top_LEFS); do test -f $$file || { echo "FLAT TIMING ERROR: missing input $$file"; exit 1; }; done
 	printf '%s\n' \
 	  'foreach lib {$(call flat_liberty,SS)} { read_liberty $$lib }' \
 	  'foreach lef {$(tdu_top_LEFS)} { read_lef $$lef }' \
@@ -152,6 +156,8 @@ flat-timing-estimate: $(FLAT_ESTIMATE_OUT)/tdu_top.spef
 # - shift with the kit's clock gate views, whose gated registers then take
 #   no clock edge, must fail on unconstrained endpoints.
 # - a missing parasitics file must stop the session before any timing.
+# - a slice layout newer than the slice's sign-off run must stop make
+#   before any session.
 FLAT_CASE_OUT := $(FLAT_OUT)/case
 FLAT_CASE_CORNER := SS
 FLAT_CASE_SPEF := $(FLAT_SLICE_PARASITICS)/$(FLAT_CASE_CORNER).spef
@@ -162,8 +168,8 @@ FLAT_CASE_PAIRS := u_slice0=$(FLAT_CASE_SPEF) u_slice1=$(FLAT_CASE_OUT)/parasiti
 FLAT_MISSING_PAIRS := $(foreach slice,$(FLAT_SLICES),$(slice)=$(FLAT_CASE_OUT)/missing/none.spef)
 FLAT_STOCK_LIBERTY := $(subst $(FLAT_OUT)/liberty/,$(ASAP7_LIB_DIR)/,$(call flat_liberty,$(FLAT_CASE_CORNER)))
 
-.PHONY: flat-case-parasitics flat-case-clock-gate flat-case-missing
-flat-timing-case: flat-case-parasitics flat-case-clock-gate flat-case-missing
+.PHONY: flat-case-parasitics flat-case-clock-gate flat-case-missing flat-case-stale
+flat-timing-case: flat-case-parasitics flat-case-clock-gate flat-case-missing flat-case-stale
 
 flat-case-parasitics: $(call flat_liberty,$(FLAT_CASE_CORNER))
 	rm -rf $(FLAT_CASE_OUT)/parasitics && mkdir -p $(FLAT_CASE_OUT)/parasitics/resistance $(FLAT_CASE_OUT)/parasitics/dropped
@@ -194,3 +200,9 @@ flat-case-clock-gate:
 flat-case-missing:
 	! ( $(call flat_session,func,$(FLAT_CASE_CORNER),$(FLAT_CASE_OUT)/missing/func_$(FLAT_CASE_CORNER).txt,$(FLAT_TOP_NETLIST),$(FLAT_CASE_TOP_SPEF),$(FLAT_MISSING_PAIRS)) )
 	grep '^FLAT TIMING ERROR: missing input .*none.spef' $(FLAT_CASE_OUT)/missing/func_$(FLAT_CASE_CORNER).log
+
+flat-case-stale:
+	mkdir -p $(FLAT_CASE_OUT)/stale && touch $(FLAT_CASE_OUT)/stale/tdu_slice.def
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-inputs \
+	  FLAT_SLICE_LAYOUT=$(FLAT_CASE_OUT)/stale/tdu_slice.def > $(FLAT_CASE_OUT)/stale/inputs.log 2>&1
+	grep 'FLAT TIMING ERROR: .* is older than $(FLAT_CASE_OUT)/stale/tdu_slice.def' $(FLAT_CASE_OUT)/stale/inputs.log

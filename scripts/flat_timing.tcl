@@ -179,7 +179,8 @@ set unclocked_count 0
 regexp {There are (\d+) unconstrained endpoints} $untimed -> unconstrained_count
 regexp {There are (\d+) unclocked} $untimed -> unclocked_count
 
-# clock arrival at a register: the mean of early and late at the rising edge
+# The clock arrival at a register is the mean of early and late at the
+# rising edge.
 proc clock_mid {pin} {
   set vertex [lindex [$pin vertices] 0]
   set late [sta::vertex_worst_arrival_path_rf $vertex rise max]

@@ -32,12 +32,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # floorplan
 # Width: 5 um strips, two slice columns of 118.962 um and an 85 um spine come
-# to 332.9 um, 6,165 sites of 0.054 um. Before the clock tree a 73 um spine
-# left 22 to 43 tracks over in global routing, all where it crosses the
-# midline. The tree, its hold buffers and the timing repair took that to
-# 1,134 tracks over, about 5% of the spine's vertical tracks at the
-# midline. A 79 um spine still left 280, and 85 um left 28, each over by
-# one track. The slice origins snap to 0.192 um (x 4.992 and 208.896), which
+# to 332.9 um, 6,165 sites of 0.054 um. A 73 um spine left 22 to 43 tracks
+# over in global routing before the tree, all where the spine crosses the
+# midline, and 1,134 once the tree and its repairs were in. On the same
+# netlist a 79 um spine left 280 and an 85 um spine 28, each over by one
+# track. The slice origins snap to 0.192 um (x 4.992 and 208.896), which
 # leaves the spine 84.942 um and the east strip 5.052 um.
 # Height: two slice rows of 121.23 um with 4 um between them and about 1.7 um
 # at the north and south edges come to 926 rows of 0.27 um. The origins snap
