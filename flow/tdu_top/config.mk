@@ -82,6 +82,10 @@ export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -max_skew 
 # which flat timing reads hold worse inside it. At 10 ps the repairs put
 # 5,600 buffers on the scan inputs of the spine.
 export HOLD_SLACK_MARGIN = 5
+# Insertion of the slice in place at SS, from its clock pin to its
+# registers: the flat timing of the routed top against this step's own
+# estimate of the pin's arrival
+export SLICE_CLOCK_INSERTION_PS = 195
 
 # grt
 # Also read by the congestion check on the placed top
