@@ -32,7 +32,7 @@ test-top: top-synth
 test-checks: slice-floorplan-check-case top-scan-check-case check-reset-x check-reset-x-case check-scan-slice check-scan-slice-case
 
 # every level to GDS, then sign-off and the own checks, outside CI
-signoff: slice-final slice-abstract top-final
+signoff: slice-final slice-abstract top-final top-power-sources
 	$(SIGNOFF) run signoff/tdu_slice.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/tdu_top.toml -j $(THREADS)
 	$(MAKE) check-scan-slice-routed check-scan-top-routed check-reset-x-netlist flat-timing

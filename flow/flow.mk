@@ -330,8 +330,12 @@ top-picture: $(BUILD)/tdu_top/placed/tdu_top_placed.png
 top-congestion: $(tdu_top_RESULTS)/3_place.odb
 	$(call orfs,tdu_top) -s run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/top_congestion.tcl \
 	  RUN_LOG_NAME_STEM=3_congestion
-top-power-sources: $(BUILD)/tdu_top/placed/tdu_top.def
-	$(PYTHON) scripts/top_power_sources.py $< > $(BUILD)/tdu_top/placed/power_sources.toml
+# The bumps' feed points on the routed top's M9 straps must equal the
+# committed copy that the top's sign-off configuration includes.
+top-power-sources: $(BUILD)/tdu_top/final/tdu_top.def
+	$(PYTHON) scripts/top_power_sources.py $< > $(BUILD)/tdu_top/final/power_sources.toml
+	cmp $(BUILD)/tdu_top/final/power_sources.toml signoff/tdu_top_power.toml || \
+	  { echo "signoff/tdu_top_power.toml differs from the routed top's straps"; exit 1; }
 top-early: $(BUILD)/tdu_top/placed/tdu_top.def
 	$(SIGNOFF) run signoff/tdu_top.toml -j $(THREADS) --early $<
 top-clock: $(BUILD)/tdu_top/clock/4_1_cts_slow.txt

@@ -1,4 +1,5 @@
-include = "signoff/tdu_top.limits.toml"
+# The power sources are generated from the M9 straps (scripts/top_power_sources.py).
+include = ["signoff/tdu_top.limits.toml", "signoff/tdu_top_power.toml"]
 design = "designs/tdu_top.json"
 patience = 3
 
