@@ -81,3 +81,33 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# Crossings between clk and ring_clk, and the reset pins (Specification,
+# register ring and resets).
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["core_rst_n"]
+reason = "synthesis maps the reset's scan bypass to an OA222 whose consensus term (rst_n | second_stage) keeps rst_n in the cone; with scan_mode at 0 the gate's output equals the second stage, so rst_n cannot change core_rst_n"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_reset_sync.first_stage", "u_ring_reset_sync.first_stage"]
+reason = "each reset pin into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.core_req", "u_core_regs.ring_ack", "u_monitor.core_ready"]
+reason = "register access handshake: request, acknowledge and core-ready levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_addr", "u_ring_node.core_write", "u_ring_node.core_wdata"]
+reason = "held while core_req is high; the core registers act only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.ring_rdata", "u_core_regs.ring_err"]
+to = ["u_ring_node.rsp_data", "u_ring_node.rsp_err"]
+reason = "held while ring_ack is high; the ring node loads them only on the synchronized acknowledge"
