@@ -16,7 +16,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The rails lie between M4 tracks, so each stack's M4 landing would take two
+# tracks under every M5 strap, a column that global routing overflowed.
+add_pdn_connect -grid core -layers {M2 M5} -ongrid M4
 add_pdn_connect -grid core -layers {M5 M6}
 
 # scoreboards

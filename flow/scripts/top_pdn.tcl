@@ -57,9 +57,12 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch $m7_pitch \
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 
-# Cut pitches keep the V6 and V8 arrays inside the deck's spacing rules.
+# Cut pitches keep the V6 and V8 arrays inside the deck's spacing rules. The
+# rails lie between M4 tracks, so the M4 landing of an M2 to M5 stack would
+# take two tracks under each M5 strap, across the spine's horizontal buses.
+# On the nearest track it takes one.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M2 M5} -ongrid M4
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
