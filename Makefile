@@ -5,6 +5,8 @@ all: test
 
 BUILD ?= build
 SIGNOFF ?= signoff
+# --record, say, to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 CI_OUT := $(BUILD)/ci
 
 include tools/tools.mk
@@ -33,8 +35,8 @@ test-checks: slice-floorplan-check-case top-scan-check-case check-reset-x check-
 
 # every level to GDS, then sign-off and the own checks, outside CI
 signoff: slice-final slice-abstract top-final top-power-sources
-	$(SIGNOFF) run signoff/tdu_slice.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/tdu_top.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/tdu_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/tdu_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-scan-slice-routed check-scan-top-routed check-reset-x-netlist flat-timing
 
 # protocol models, outside CI
