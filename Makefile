@@ -20,10 +20,10 @@ test: test-function test-slice test-top test-checks
 test-function: test-function-top test-function-slice
 
 test-function-top:
-	$(SIGNOFF) run signoff/tdu_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/top-function
+	$(SIGNOFF) run signoff/tdu_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function
 
 test-function-slice:
-	$(SIGNOFF) run signoff/tdu_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/slice-function
+	$(SIGNOFF) run signoff/tdu_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice-function
 
 test-slice: slice-ci
 	$(SIGNOFF) run signoff/tdu_slice.toml -j $(THREADS) --early $(BUILD)/tdu_slice/placed/tdu_slice.def --out $(CI_OUT)/slice-early
