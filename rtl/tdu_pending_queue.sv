@@ -82,11 +82,19 @@ module tdu_pending_queue
   assign load = insert ? allocate : '0;
   assign take = replay_take ? candidate : '0;
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+`ifndef SYNTHESIS
+  // Checked only once a reset has been seen: until the top's reset reaches
+  // the slice, its registers hold their power-up values.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!insert || !(&valid));
     end
   end
+`endif
 
   // valid bits and claim copies
   always_comb begin

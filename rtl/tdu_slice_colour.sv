@@ -141,10 +141,18 @@ module tdu_slice_colour
   assign cmp_data      = held_read ? (held_att ? store_rdata1 : store_rdata0) : '0;
 
   // The issue stage keeps S1 off a store that S2 is writing.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+`ifndef SYNTHESIS
+  // Checked only once a reset has been seen: until the top's reset reaches
+  // the slice, its registers hold their power-up values.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(merge0 && access0) && !(merge1 && access1));
     end
   end
+`endif
 
 endmodule

@@ -67,10 +67,18 @@ module tdu_slice_response_queue #(
   assign count = ($clog2(DEPTH+1))'(out_valid) + ($clog2(DEPTH+1))'(wait_count);
 
   // The issue stage counts responses in flight, so a push never finds the queue full.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+`ifndef SYNTHESIS
+  // Checked only once a reset has been seen: until the top's reset reaches
+  // the slice, its registers hold their power-up values.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(wait_push && wait_full));
     end
   end
+`endif
 
 endmodule
