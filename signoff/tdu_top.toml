@@ -26,6 +26,11 @@ lef = "build/tdu_slice/abstract/tdu_slice.lef"
 gds = "build/tdu_slice/final/tdu_slice.gds"
 lib = { slow = "build/tdu_slice/abstract/tdu_slice_slow.lib", typical = "build/tdu_slice/abstract/tdu_slice_typical.lib", fast = "build/tdu_slice/abstract/tdu_slice_fast.lib" }
 
+# Each slice draws its own sign-off power, 30.3 mW on the slice's workload
+# (run R12), 19.07 mW of it in its four macros.
+[power]
+macro_mw.tdu_slice = 30.3
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tdu_top_func.sdc"]
