@@ -6,19 +6,34 @@ source [file join [file dirname [info script]] top_scan_reorder.tcl]
 
 set block [ord::get_db_block]
 
-# Registers on leaves that a tree buffer drives; those behind a clock gate
-# would take the memory's clock pin behind the gate's enable.
+# Registers whose clock comes from the clk port through buffers and
+# inverters alone. One behind a clock gate would take the memory's clock pin
+# behind the gate's enable, and a buffer under the gate looks like any other
+# leaf driver. ring_clk registers are left out too.
+proc ungated_leaf {net} {
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[$net getFirstOutput] eq "NULL"} {
+      return [expr {[$net getName] eq "clk"}]
+    }
+    set input [[[$net getFirstOutput] getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 set registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![regexp {DFF|SDF} [$master getName]]} {
     continue
   }
-  set leaf [[$inst findITerm CLK] getNet]
-  if {$leaf eq "NULL" || [$leaf getFirstOutput] eq "NULL"} {
-    continue
-  }
-  if {[[[$leaf getFirstOutput] getInst] findITerm A] ne "NULL"} {
+  if {[ungated_leaf [[$inst findITerm CLK] getNet]]} {
     lappend registers $inst
   }
 }
