@@ -31,13 +31,14 @@ test-slice: slice-ci
 test-top: top-synth
 	$(SIGNOFF) run signoff/tdu_top.toml -j $(THREADS) --early $(BUILD)/tdu_top/synth/tdu_top.v --out $(CI_OUT)/top-early
 
-test-checks: slice-floorplan-check-case top-scan-check-case check-reset-x check-reset-x-case check-scan-slice check-scan-slice-case
+test-checks: slice-floorplan-check-case top-scan-check-case check-reset-x check-reset-x-case check-scan-slice check-scan-slice-case \
+  check-nested-pins-case
 
 # every level to GDS, then sign-off and the own checks, outside CI
 signoff: slice-final slice-abstract top-final top-power-sources
 	$(SIGNOFF) run signoff/tdu_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/tdu_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) check-scan-slice-routed check-scan-top-routed check-reset-x-netlist flat-timing
+	$(MAKE) check-scan-slice-routed check-scan-top-routed check-reset-x-netlist check-nested-pins flat-timing
 
 # protocol models, outside CI
 model:

@@ -111,3 +111,27 @@ check-reset-x-case:
 	grep -qx '$(RESET_X_CASE)/rtl/tdu_port_skid.sv' $(RESET_X_CASE)/rtl.f
 	! ( $(call simulate,reset_x_tb,$(RESET_X_CASE)/rtl.f,1,$(RESET_X_CASE)/rtl.log) )
 	grep -E '^(clk cycle|RESET X FAIL)' $(RESET_X_CASE)/rtl.log
+
+# top DRC markers on the slices' macro pins
+# The top's DRC draws the slices' SRAMs as empty cells, so a via on one of
+# their M4 supply bars stands alone there and breaks M4.W.3, which the
+# slice's own DRC, with the bars drawn, does not. Every such marker must lie
+# on a pin of a macro inside a slice instance.
+NESTED_PIN_RULES := M4.W.3
+NESTED_PIN_LEFS := $(ASAP7_DIR)/lef/fakeram7_64x256.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
+NESTED_PIN_CASE := tests/cases/check_nested_pins
+.PHONY: check-nested-pins check-nested-pins-case
+
+check-nested-pins:
+	$(PYTHON) scripts/check_nested_pins.py --markers $(BUILD)/signoff/tdu_top/drc/violations.txt \
+	  --rules $(NESTED_PIN_RULES) --layer M4 --top-def $(BUILD)/signoff/tdu_top/layout/final.def \
+	  --block tdu_slice --block-def $(BUILD)/tdu_slice/final/tdu_slice.def $(NESTED_PIN_LEFS)
+
+# A marker where an unmirrored east slice would have its pin must be refused.
+check-nested-pins-case:
+	$(PYTHON) scripts/check_nested_pins.py --markers $(NESTED_PIN_CASE)/markers_good.txt --rules M4.W.3 \
+	  --layer M4 --top-def $(NESTED_PIN_CASE)/top.def --block blk --block-def $(NESTED_PIN_CASE)/block.def \
+	  $(NESTED_PIN_CASE)/macro.lef
+	! $(PYTHON) scripts/check_nested_pins.py --markers $(NESTED_PIN_CASE)/markers_bad.txt --rules M4.W.3 \
+	  --layer M4 --top-def $(NESTED_PIN_CASE)/top.def --block blk --block-def $(NESTED_PIN_CASE)/block.def \
+	  $(NESTED_PIN_CASE)/macro.lef
