@@ -960,6 +960,14 @@ The plan had put the slice's insertion delay at 250 ps. The gap across the
 boundaries is an estimate, because the top sees each slice through its abstract
 views.
 
+Flat timing of the routed levels measures the gap itself. The tree builder
+balances each slice clock pin by the insertion that the slice's Liberty view
+states, which left the slices' registers 12 to 27 ps ahead of the top's at SS
+and up to 43.1 ps between registers across a boundary (run R11). After the
+tree is built, one buffer in front of each slice clock pin is sized so that
+the slice's registers fall nearest the mean arrival of the top registers on
+its pins. The widest gap is then 24.4 ps at SS and 21.7 ps at FF (run R14).
+
 All slice outputs come from flops and all slice inputs end at flops, and the top
 drives and captures them from flops, so each side of a slice port owns about
 half of the 1,210 ps left after uncertainty. Every receiver on a slice boundary

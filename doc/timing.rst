@@ -116,8 +116,15 @@ drives and captures them from flops. Each side of a boundary therefore owns
 about half of the cycle. The top's tree delivers ``clk`` to the slice's clock pin
 early enough to cancel the slice's own insertion delay (216.0 ps at SS and
 114.4 ps at FF on the routed slice, run R04), so registers on both sides of the
-boundary see the same mean arrival. The slice budgets count from the slice's own
-mean register arrival, so the insertion delay itself does not enter them.
+boundary see the same mean arrival. The tree builder balances the clock pin
+against the insertion that the slice's Liberty view states, which left the
+slices' registers 12 to 27 ps ahead of the top's at SS in flat timing (run
+R11). After the tree is built, one buffer in front of each slice clock pin is
+therefore sized so that the slice's registers, taken 195 ps after the pin,
+fall nearest the mean arrival of the top registers that drive and capture its
+pins (``SLICE_CLOCK_INSERTION_PS`` in the top's flow settings). The slice
+budgets count from the slice's own mean register arrival, so the insertion
+delay itself does not enter them.
 
 With a period of 1250 ps, 40 ps of setup uncertainty (counted once, at the
 capturing register) and up to 30 ps of clock skew between the registers on the

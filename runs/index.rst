@@ -103,6 +103,33 @@ Runs
      - 
      - 
      - 
+   * - R12
+     - both
+     - whole sign-off
+     - +24.5 slice, +79.1 flat
+     - 0
+     - +6.2 slice, +6.3 flat
+     - slice 10 edges, top 3 tracks
+     - slice 0, top 76 (M4.W.3)
+     - 
+   * - R13
+     - both
+     - global route
+     - 
+     - 
+     - 
+     - 1 track at each level
+     - 
+     - 
+   * - R14
+     - both
+     - whole sign-off, clean checkout
+     - +23.8 slice, +40.9 top, +55.3 flat
+     - 0
+     - +2.9 slice, +10.8 top, +7.0 flat
+     - slice 1 track, top 2 tracks
+     - slice 0, top 520 (M4.W.3, on nested SRAM pins)
+     - slice 28,674 cells; top 66,491 with slices
    * - R08
      - protocol
      - models
@@ -113,7 +140,7 @@ Runs
      - 
      - 
 
-Records: ``r01_first_synthesis.rst`` to ``r11_flat_timing.rst`` beside
+Records: ``r01_first_synthesis.rst`` to ``r14_clean_signoff.rst`` beside
 this file. Timing figures are at SS in func, hold at FF. Figures into and out
 of the slices at the top rest on the slice's abstract views and are
 estimates.
