@@ -135,8 +135,9 @@ testbench, and R01 to R08 are run records.
      - Only the remainder is configured: 2.72 mW for each 64x256 and 0.72 mW
        for the 128x64 on top of their 2.28 mW. The 64x64 keeps its 4.43 mW,
        above the required 2 mW. SRAM clock pins are never gated.
-     - sign-off power and ir checks of ``tdu_slice`` and ``tdu_top`` (no run
-       record yet)
+     - sign-off power and ir checks of ``tdu_slice`` and ``tdu_top``, run
+       R14: the slice draws 30.3 mW, 19.1 mW of it in its four macros, and
+       the top 145.7 mW with each slice at 30.3 mW
    * - DR-13
      - With one feed point per bump, 50 um apart, a reference ASAP7 grid read
        2.7% drop at 1.6 W/mm2. A slice draws about 1.4 W/mm2 from its macros
@@ -145,8 +146,8 @@ testbench, and R01 to R08 are run records.
      - The top is fed along the M9 straps under a 16 um pad at each bump. The
        3% limit is shared as 0.5% in the slice and 2.5% in the top, and
        checked with real power at the first top placement.
-     - sign-off ir check at both levels (no run record yet, R04 did not check
-       IR drop)
+     - sign-off ir check at both levels, run R14: 0.19% in the slice and
+       1.27% in the top, fed at 950 points under the modelled bumps
    * - DR-14
      - The link port buffers stand in 5 um rows beside the slices, where the
        flow inserts no taps. The nearest tapped rows are about 60 um away,
@@ -154,7 +155,8 @@ testbench, and R01 to R08 are run records.
      - minor
      - A script puts a tap in every row of both edge strips, and the gap
        between the slice pairs is under a placement blockage.
-     - sign-off placement check of ``tdu_top``; floorplan check in CI
+     - sign-off placement check of ``tdu_top`` (passed in run R14);
+       floorplan check in CI
    * - DR-15
      - With full scan the slice has about 5,500 flops at 0.36 um2, so its cells
        take about 3,200 um2 rather than 2,900, and the slice about 12,500 um2.
