@@ -47,8 +47,9 @@ Slice
 
 The drop fell from 0.33% to 0.19% with the M2 to M5 stacks on M4 tracks
 (R13). DRC ran on 36 of the slice's 156 windows. Sign-off draws others with
-``--seed``: a second draw (``--only drc --seed 2``) passed as well, with 18,355
-markers in 10 rules that stock blocks break too.
+``--seed``: two more draws (``--only drc --seed 2`` and ``--seed 3``) passed
+as well, with 18,355 and 19,344 markers in the rules that stock blocks break
+too.
 
 Top
 ---
