@@ -28,3 +28,8 @@ top_layer = "M6"
 # The 64x64 Liberty alone gives 4.43 mW, above the 2 mW planned, so nothing is added.
 [power]
 macro_mw.fakeram7_64x256 = 2.72
+
+# Die outline from RTL freeze on: 118.962 x 121.23 um, the slice at 54% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 14422

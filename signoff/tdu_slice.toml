@@ -59,8 +59,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
-
-# Die outline, a goal from RTL freeze on
-[[goal]]
-figure = "die_area_um2"
-max = 14422

@@ -98,3 +98,8 @@ macro_mw.fakeram7_128x64 = 0.72
 [[goal]]
 figure = "bench_quads_per_kcycle"
 min = 3960
+
+# Die outline from RTL freeze on: 332.910 x 250.020 um, four slices at 54% starting utilization around the spine.
+[[goal]]
+figure = "die_area_um2"
+max = 83235

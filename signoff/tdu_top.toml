@@ -116,8 +116,3 @@ scheme = "qualified"
 from = ["u_core_regs.ring_rdata", "u_core_regs.ring_err"]
 to = ["u_ring_node.rsp_data", "u_ring_node.rsp_err"]
 reason = "held while ring_ack is high; the ring node loads them only on the synchronized acknowledge"
-
-# Die outline, a goal from RTL freeze on
-[[goal]]
-figure = "die_area_um2"
-max = 83235
