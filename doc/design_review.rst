@@ -8,7 +8,7 @@ hazards. Every fault below was shown with its failing case, and the
 specification carries every fix. DR-16 to DR-21 come from the review of the
 revised architecture, and DR-22 from the pipeline model (specification, section
 Protocol models, finding F1). Tests named ``+test=`` are runs of the top-level
-testbench, and R01 to R08 are run records.
+testbench, and R01 to R14 are run records.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +49,7 @@ testbench, and R01 to R08 are run records.
      - serious
      - S0 takes a raster write only while the free entries outnumber the raster
        writes in S1. Releases age like claims and compute accesses
-       (``AGE_LIMIT`` 8).
+       (``AGE_LIMIT``).
      - pipeline model with a queue of two; ``+test=limits``
    * - DR-04
      - The hold on subpass s+1 writes lifted once the dispatcher had issued the
@@ -70,8 +70,8 @@ testbench, and R01 to R08 are run records.
      - serious
      - Each link input keeps one queue per target slice, and each slice has a
        four-entry compute response queue (specification, finding F2).
-     - ``+test=workload``, figure ``quads_per_kcycle`` 3,976 against its goal
-       of 3,960 (R06)
+     - ``+test=workload``, figure ``quads_per_kcycle`` against its goal
+       (specification, section Throughput figure; R06)
    * - DR-06
      - One claim and one release per quad for every workgroup take up to half
        the check slots, so four accesses per cycle are out of reach even with a
@@ -130,24 +130,25 @@ testbench, and R01 to R08 are run records.
    * - DR-12
      - Sign-off adds the configured macro power to each macro's Liberty power.
        With 5, 2 and 3 mW configured, the 17 macros came to 115 mW rather than
-       the required 59 mW. The 64x64's Liberty alone gives 4.43 mW at 800 MHz.
+       the required 59 mW, partly because the 64x64's Liberty alone exceeds
+       its required figure.
      - serious
-     - Only the remainder is configured: 2.72 mW for each 64x256 and 0.72 mW
-       for the 128x64 on top of their 2.28 mW. The 64x64 keeps its 4.43 mW,
-       above the required 2 mW. SRAM clock pins are never gated.
-     - sign-off power and ir checks of ``tdu_slice`` and ``tdu_top``, run
-       R14: the slice draws 30.3 mW, 19.1 mW of it in its four macros, and
-       the top 145.7 mW with each slice at 30.3 mW
+     - Only the remainder above the Liberty power is configured for the 64x256
+       and the 128x64, and the 64x64 keeps its Liberty figure (specification,
+       section Layers and power). SRAM clock pins are never gated.
+     - sign-off power and ir checks of ``tdu_slice`` and ``tdu_top``: the
+       slice draws 30.3 mW, 19.1 mW of it in its four macros (R09, R14), and
+       the top 145.7 mW with each slice at 30.3 mW (R14)
    * - DR-13
      - With one feed point per bump, 50 um apart, a reference ASAP7 grid read
        2.7% drop at 1.6 W/mm2. A slice draws about 1.4 W/mm2 from its macros
        before its logic switches, so the top's share of 2% fails.
      - serious
-     - The top is fed along the M9 straps under a 16 um pad at each bump. The
-       3% limit is shared as 0.5% in the slice and 2.5% in the top, and
-       checked with real power at the first top placement.
-     - sign-off ir check at both levels, run R14: 0.19% in the slice and
-       1.27% in the top, fed at 950 points under the modelled bumps
+     - The top is fed along the M9 straps under a pad at each bump, and the
+       3% limit is shared between the slice and the top (specification,
+       section Layers and power).
+     - sign-off ir check at both levels: 0.19% in the slice and 1.27% in the
+       top, fed at 950 points under the modelled bumps (R14)
    * - DR-14
      - The link port buffers stand in 5 um rows beside the slices, where the
        flow inserts no taps. The nearest tapped rows are about 60 um away,
@@ -162,8 +163,8 @@ testbench, and R01 to R08 are run records.
        take about 3,200 um2 rather than 2,900, and the slice about 12,500 um2.
      - minor
      - The slice area is derived from the register count, and the die is fixed
-       only after the first synthesis. The RTL has 6,678 flops, so the slice
-       core is 116.802 x 119.07 um at 54.2%.
+       only after the first synthesis. The RTL has 6,678 flops, and the slice
+       is sized from them (specification, section Placement).
      - R01 (cell count and area); R02 (outline and utilization); floorplan
        check in CI
    * - DR-16
@@ -193,7 +194,7 @@ testbench, and R01 to R08 are run records.
        needed that data to finish the workgroup that would make room for the
        launch.
      - serious
-     - Each link has launch credits (``CONTROL[7:4]``, 4 after reset). A launch
+     - Each link has launch credits (``CONTROL[7:4]``). A launch
        takes one and the workgroup's done returns it, so a core that keeps room
        for its credits always takes a launch.
      - ``+test=limits``
@@ -220,7 +221,8 @@ testbench, and R01 to R08 are run records.
      - serious
      - The top's sign-off configuration gives ``tdu_slice`` a ``macro_mw``
        figure taken from the slice's own sign-off power.
-     - sign-off power and ir checks of ``tdu_top``
+     - sign-off power and ir checks of ``tdu_top`` (R12 found the slices
+       drawing nothing, R14 has each at 30.3 mW)
    * - DR-22
      - One descriptor of subpass 0 is on the bin of quad Q. END 0 and a subpass 1
        WRITE to Q arrive back to back. The marker count rises only as the marker
@@ -231,4 +233,4 @@ testbench, and R01 to R08 are run records.
      - serious
      - Raster requests are also held while an end marker is in S1.
      - pipeline model (R08); ``+test=order_bins``, END(s) then WRITE(s+1) back
-       to back on a quad with subpass s descriptors (being added, not in R06)
+       to back on a quad with subpass s descriptors (not in R06)

@@ -37,7 +37,7 @@ Clocks, resets and test
      - in
      - south
      -
-     - core clock, 800 MHz (100 MHz in shift)
+     - core clock
    * - ``rst_n``
      - 1
      - in
@@ -49,7 +49,7 @@ Clocks, resets and test
      - in
      - south
      -
-     - ring clock, 100 MHz, asynchronous to ``clk``
+     - ring clock, asynchronous to ``clk``
    * - ``ring_rst_n``
      - 1
      - in
@@ -89,7 +89,8 @@ Clocks, resets and test
 
 Bits [24i+23:24i] of ``scan_in`` and ``scan_out`` serve the 24 chains of slice i
 (i = 0 to 3), bits [143:96] the top's 48 ``clk`` chains and bit 144 the ring
-node's chain.
+node's chain. The clock periods of each mode are given in the specification,
+section Clocks, resets and modes.
 
 Raster port
 ~~~~~~~~~~~
@@ -431,42 +432,9 @@ passing frames too.
 Port budgets
 ~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Modes
-     - Input delay
-     - Output delay
-   * - ``rast_*``
-     - ``clk``
-     - func, bist
-     - 0.05 to 0.81 ns
-     - 0 to 0.81 ns
-   * - ``link*``
-     - ``clk``
-     - func, bist
-     - 0.05 to 0.56 ns
-     - 0 to 0.56 ns
-   * - ``disp_*``
-     - ``clk``
-     - func, bist
-     - 0.05 to 0.50 ns
-     - 0 to 0.50 ns
-   * - ``ring_in_*``, ``ring_out_*``
-     - ``ring_clk``
-     - all
-     - 0.05 to 4.0 ns
-     - 0 to 4.0 ns
-   * - ``scan_in``, ``scan_out``
-     - ``clk``, ``ring_clk``
-     - shift
-     - 0.05 to 4.0 ns
-     - 0 to 4.0 ns
-
-Every input is driven by a ``BUFx4`` cell, and every output drives 10 fF. In
-shift only the scan data ports have budgets.
+The input and output delays of every port, with the driving cell and the load,
+are given in the timing constraints document, sections Clocks and margins and
+Top port budgets.
 
 
 Encodings

@@ -387,12 +387,12 @@ gets none, and a launch appears as a response of its own kind.
 Dispatcher
 ~~~~~~~~~~
 
-A descriptor is 64 bits: [5:0] subpass, [9:6] bin, [11:10] link and [63:12]
-payload, which the block does not interpret. The dispatcher keeps descriptors
-in the 128-word descriptor memory as a circular buffer. A load writes at the
-write pointer, and the pointer never passes a slot that is not yet launched or
-still live, so the dispatch port waits while the memory is full. The slot index
-is the workgroup number (wg).
+A descriptor is 64 bits and names its subpass, bin and link, with a payload
+that the block does not interpret (interface document, section Encodings). The
+dispatcher keeps descriptors in the 128-word descriptor memory as a circular
+buffer. A load writes at the write pointer, and the pointer never passes a slot
+that is not yet launched or still live, so the dispatch port waits while the
+memory is full. The slot index is the workgroup number (wg).
 
 The dispatch port carries four commands:
 
@@ -431,8 +431,8 @@ launches when s has retired, no workgroup of an earlier subpass on bin b is
 live, and its link has a launch credit. The launch sets the slot's live bit,
 takes the credit and sends a LAUNCH response on that link with the slot number
 and the descriptor. Each link starts a tile with the number of credits in
-CONTROL[7:4] (4 after reset). An accepted done returns the credit to the link
-that its descriptor names. A core that keeps room for its credits can therefore
+CONTROL[7:4]. An accepted done returns the credit to the link that its
+descriptor names. A core that keeps room for its credits can therefore
 always take a launch, and a launch never blocks read data behind it on the
 shared response channel.
 
@@ -442,9 +442,9 @@ that is not live is dropped and sets ``ERR_DONE_DEAD``. The live bits are also
 cleared by reset, so a workgroup that outlived a core reset cannot release
 claims that no longer exist.
 
-Events (RETIRED, SKIPPED, TILE and DONE) wait in a four-entry queue. When it is
-full a new event is dropped and sets ``ERR_EVENT_LOST``, and the dispatcher never
-stalls for an event.
+Events (RETIRED, SKIPPED, TILE and DONE) wait in a small queue, which drops an
+event when it is full (interface document, section Dispatch port), so the
+dispatcher never stalls for an event.
 
 Tile turnover
 ~~~~~~~~~~~~~
@@ -514,24 +514,21 @@ until it has seen the acknowledge low. A request can thus never run twice.
 Latency
 -------
 
-Cycle 0 is the cycle at whose end a request is accepted at the pins. The latency
-is the first cycle in which the response is valid at the pins, counted without
-contention, that is with every ready high, no other traffic and no raster hold in
-the slice. Each register stage on the way adds one cycle.
+Latency is counted at the pins as the interface document defines it, and its
+section Latency also gives the limits and the measured figures. Each register
+stage on the way adds one cycle.
 
 A raster write passes six stages: the north input register, the slice input
 register (S0), the scoreboard read (S1), the slice response register, the
-spine response register and the north output register. Its response is at the
-pins in cycle 6, against the limit of 7, and the testbench measures 6 (run
-R06).
+spine response register and the north output register, so its response is at
+the pins in cycle 6.
 
 A compute read passes eight stages: the feedthrough register in the carrying
 slice, the crossbar input buffer, the slice input register (S0), the scoreboard
 read (S1), the colour store read (S2), the read data register and response queue
-(S3), the crossbar output register and the feedthrough register back out. Its
-data is at the pins in cycle 8, against the limit of 9. Compute writes and
-standalone releases are answered with the same latency, and the testbench
-measures 8 for all three (run R06). The skid buffer and the per-target queue of
+(S3), the crossbar output register and the feedthrough register back out, so
+its data is at the pins in cycle 8. Compute writes and standalone releases are
+answered with the same latency. The skid buffer and the per-target queue of
 the crossbar input must together add only one register stage when both are
 empty. With two stages a read takes 9 cycles, which still meets the limit but
 leaves no room to move the colour store access one stage later.
@@ -582,7 +579,7 @@ through, so the tester controls the resets.
    * - ``rst_n``
      - Every core register: queues and buffers empty, descriptors gone with
        their live bits, counts, error flags and counters at 0, CONTROL at its
-       reset value (credits 4). After reset every slice clears its scoreboards
+       reset value. After reset every slice clears its scoreboards
        (64 cycles). The colour stores keep their contents, which mean nothing
        once every lw reads 63.
      - The ring node. Ring accesses to core registers while core-ready is low
@@ -643,9 +640,9 @@ traffic. ``scan_en`` also drives the test enable of every clock gate
 
 Scan is full. Chains hold at most 350 flops, lie within one slice or within the
 top, and never mix ``clk`` and ``ring_clk``. The first stages of the reset
-synchronizers stay out of the chains. A slice has 24 chains, the top 48 in the
-``clk`` domain and one in the ``ring_clk`` domain, 145 in all. The chains are
-stitched by the flow, and the RTL ties the scan outputs low.
+synchronizers stay out of the chains. The chains are stitched by the flow, and
+the RTL ties the scan outputs low. Their number and their scan pins are listed in
+the interface document, section Clocks, resets and test.
 
 
 Sizes
@@ -663,22 +660,22 @@ Sizes
      - Die
    * - ``tdu_slice``
      - 22,000
-     - 21,589 (R01)
+     - 21,450 (R05)
      - 6,678 (R01)
-     - 25,412 (R02)
+     - 28,674 routed (R14)
      - 2 colour stores, 2 scoreboards (3,580 um2)
      - 118.962 x 121.23 um (R02)
    * - ``tdu_top``
      - 17,000
      - 31,954 (R04)
      - 13,795 (R01, R04)
-     - 41,623 (R04)
+     - 41,623 at placement (R04)
      - descriptor memory (361 um2), 4 slices
      - 332.910 x 250.020 um (R10)
 
-The slice's placed cells include its port, scan-enable and repair buffers. The
-figures name the run records (R01 first synthesis, R02 slice placement, R04 top
-placement).
+Placed cells include the port, scan-enable, repair and hold buffers. The
+figures name their run records (R01 first synthesis, R04 top placement, R05
+slice route, R14 the clean-checkout sign-off build).
 
 A pending queue entry holds about 280 bits (word 6, attachment 1, mask 4,
 subpass 6, data 256, copy 5 and valid), so each entry costs about 280 scan flops
@@ -871,7 +868,7 @@ channel is wider than 12 um.
 
 The slice origins snap to the placement grid, which makes the two strips and
 the rows along the north and south edges slightly unequal. The die covers about
-80,240 um2, against the planned 292 x 250 um, which rested on the planned slice
+83,230 um2, against the planned 292 x 250 um, which rested on the planned slice
 of 105 x 119 um and a 70 um spine.
 
 .. list-table:: Top pins
@@ -909,7 +906,10 @@ Each scoreboard has three pairs of wide M5 straps of its own (0.216 um at a
 2.7 um pitch, one pair over the macro's middle) with the wide M4-M5 bar vias.
 The core straps alone crossed a scoreboard only twice a net through two-cut
 vias, and its 6.3 mA a net then dropped 0.67% of the supply (run R09). With
-the strap pairs the slice's worst drop is 0.33% (run R09).
+the strap pairs the slice's worst drop fell to 0.33% (run R09), and to 0.19%
+once the via stacks under the M5 straps landed on M4 tracks (runs R13 and
+R14). The top's drop is 1.27%, fed at 950 points under the modelled bumps with
+each slice drawing its own sign-off power (run R14).
 
 Sign-off takes each macro's power from its Liberty file and adds the configured
 figure. At 800 MHz the Liberty gives 2.28 mW for a 64x256 and for the 128x64, so
@@ -943,10 +943,10 @@ of a slice boundary must then be clocked within 30 ps of each other.
      - 216.0 ps
      - 114.4 ps
      - run R04
-   * - Skew among the slice's port registers
-     - 23.1 ps
-     - 14.3 ps
-     - clock report of the slice build used in run R04
+   * - Spread among the slice's port registers
+     - 22.3 ps
+     - 12.5 ps
+     - run R05
    * - Top's tree at the slice clock pins
      - about 201 ps
      - about 119 ps
@@ -982,7 +982,8 @@ latency. The top times the whole path, from one slice's
 through the slices' timing views. After the tree it is the top's worst path at
 +4.4 ps at SS, with 465 ps spent inside the sending slice and 276 ps of setup
 inside the receiving one (run R04). These figures rest on the slice's abstract
-and are estimates.
+and are estimates. Flat timing of the routed levels gives the path +125.5 ps
+(run R11).
 
 Throughput figure
 -----------------
@@ -1143,8 +1144,8 @@ Writing the models needed these decisions:
   are one event, and the response queues are read out before the cycle's
   responses enter.
 
-Each counterexample has a case in the top-level testbench. The case for F1 is
-being added and was not part of run R06.
+Each counterexample has a case in the top-level testbench. The case for F1 was
+not part of run R06.
 
 .. list-table:: Counterexamples and their testbench runs
    :header-rows: 1

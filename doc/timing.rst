@@ -42,36 +42,24 @@ budgets follow the real tree.
 Clocks and margins
 ------------------
 
-============ ======== ============ ============= ===================
-Clock        Port     func, bist   shift         Levels
-============ ======== ============ ============= ===================
-``clk``      ``clk``  1250 ps      10000 ps      slice and top
-``ring_clk`` ring_clk 10000 ps     10000 ps      top only
-============ ======== ============ ============= ===================
-
-Both clocks carry 40 ps of setup and 8 ps of hold uncertainty. Cell and net
-delays are derated by 5% early and late for on-chip variation. The SRAM and
-register file models (``fakeram7_*`` and ``fakeregfile_*``) have a typical view
-only, so their cell delays and their setup and hold checks are derated by 10%
-each way. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
+The periods, uncertainties and on-chip variation are those of the
+specification, section Clocks, resets and modes. Both levels create ``clk`` on
+their ``clk`` port, and only the top has ``ring_clk``. The uncertainties apply to
+both clocks, and the variation is set as an early and late derate on cell and
+net delays. The SRAM and register file models (``fakeram7_*`` and
+``fakeregfile_*``) have a typical view only, so their cell delays and their
+setup and hold checks are derated by 10% each way. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
 drives 10 fF.
 
 Modes
 -----
 
 ``scan_mode``, ``scan_en`` and ``mbist_mode`` are static pins, held by case
-analysis in every sign-off mode. The slice has no ``scan_mode`` pin.
-
-========= ============= =========== ============== ====================================
-Mode      ``scan_mode`` ``scan_en`` ``mbist_mode`` What is timed
-========= ============= =========== ============== ====================================
-func      0             0           0              functional paths, SRAM inputs through
-                                                   the functional side of the collars
-shift     1             1           0              scan paths at 100 MHz, resets through
-                                                   their scan bypass
-bist      0             0           1              SRAM inputs through the BIST side of
-                                                   the collars, at 800 MHz
-========= ============= =========== ============== ====================================
+analysis in every sign-off mode at the values that the specification lists
+(section Clocks, resets and modes). The slice has no ``scan_mode`` pin. In
+``func`` the SRAM inputs are timed through the functional side of the collars
+and in ``bist`` through their BIST side. In ``shift`` the scan paths are timed,
+with the resets passing their scan bypass.
 
 The flow files leave all three pins free and give them an input delay, so that
 one run of synthesis and layout at 1250 ps times the union of the three modes.
@@ -84,8 +72,9 @@ it.
 Top port budgets
 ----------------
 
-Budgets count from the mean clock arrival at the registers. The numbers are the
-specification's (Marooner-TDU requirements, item 3) except where marked.
+Budgets count from the mean clock arrival at the registers. The functional
+budgets are those of the Marooner-TDU requirements (item 3, interfaces), and the
+scan and ring budgets are the block's own.
 
 ======================================= ============ ========= ========= ============
 Ports                                   Clock        Input     Output    Modes
@@ -114,17 +103,13 @@ Slice port budgets
 All slice outputs come from flops, all slice inputs end at flops, and the top
 drives and captures them from flops. Each side of a boundary therefore owns
 about half of the cycle. The top's tree delivers ``clk`` to the slice's clock pin
-early enough to cancel the slice's own insertion delay (216.0 ps at SS and
-114.4 ps at FF on the routed slice, run R04), so registers on both sides of the
-boundary see the same mean arrival. The tree builder balances the clock pin
-against the insertion that the slice's Liberty view states, which left the
-slices' registers 12 to 27 ps ahead of the top's at SS in flat timing (run
-R11). After the tree is built, one buffer in front of each slice clock pin is
-therefore sized so that the slice's registers, taken 195 ps after the pin,
-fall nearest the mean arrival of the top registers that drive and capture its
-pins (``SLICE_CLOCK_INSERTION_PS`` in the top's flow settings). The slice
-budgets count from the slice's own mean register arrival, so the insertion
-delay itself does not enter them.
+early enough to cancel the slice's own insertion delay, so registers on both
+sides of the boundary see the same mean arrival. The measured insertion and the
+gaps across the boundaries are given in the specification, section Clock tree.
+When the top sizes the buffer in front of each slice clock pin, it takes the
+slice's registers to lie 195 ps after the pin (``SLICE_CLOCK_INSERTION_PS`` in
+the top's flow settings). The slice budgets count from the slice's own mean
+register arrival, so the insertion delay itself does not enter them.
 
 With a period of 1250 ps, 40 ps of setup uncertainty (counted once, at the
 capturing register) and up to 30 ps of clock skew between the registers on the
@@ -167,9 +152,8 @@ slice's ``ft_rsp_in_ready``, so its 620 ps input delay is shared with the
 arbiter logic, which is driven by the other slices' ``cmp_rsp_valid`` outputs.
 The two slice budgets alone would leave the top about 30 ps on this path, so the
 slices must use less than their share there, which their own budgets do not
-enforce. The top's flat timing closes the path, and after the tree it is the top's worst path, with 465 ps inside the
-sending slice, 276 ps of setup inside the receiving one and +4.4 ps of slack at
-SS (run R04, an estimate on the slice's abstract).
+enforce. The top's flat timing closes the path, and its slack is given in the
+specification, section Clock tree.
 
 The scan pins follow the top's scan budgets plus up to 500 ps (1000 ps in shift)
 for the top's wiring from its south pins to the slice, skew included. In
@@ -221,14 +205,17 @@ every arc, which makes the top's hold look better than flat timing shows.
 What was checked
 ----------------
 
-Every mode of both levels was read in OpenSTA on two kinds of netlist: one
-synthesized flat from the current RTL, and one from stand-ins with the real port
-lists, scan-muxed registers and stitched chain ends. ``check_setup`` reported no
-unconstrained endpoint, no missing input or output delay and no unmatched object
-in any mode. The early sign-off run passed its ``sdc``, ``constrained`` and
-``exceptions`` checks at both levels on both netlists. A misspelled port pattern
-was seen to give an unmatched-object warning and missing delays, and scan pins
-without a budget in ``func`` were seen to fail the ``sdc`` check. The RTL has no
-scan chains yet, so the scan budgets were exercised on the stand-ins only. Slack
-on these unplaced netlists means nothing and was not judged, and no timing view
-has been written from ``tdu_slice_views.sdc`` yet.
+The whole sign-off runs of both levels passed the ``sdc``, ``constrained`` and
+``exceptions`` checks in all three modes on the routed layouts (runs R12 and
+R14). Those layouts carry the chains that the flow stitches, so the scan budgets
+are timed on real chains. In the slice the worst ``func`` setup path runs from
+``scan_in[12]`` to its chain's first flop (run R05). The slice's timing views
+are written from ``tdu_slice_views.sdc``, and the top was placed on them (run
+R04) and built and judged on them (run R14).
+
+Before any layout existed, every mode was read in OpenSTA on a netlist
+synthesized from the RTL and on stand-ins with the real port lists and stitched
+chain ends, and ``check_setup`` reported no unconstrained endpoint, no missing
+delay and no unmatched object. A misspelled port pattern was seen to give an
+unmatched-object warning and missing delays, and scan pins without a budget in
+``func`` were seen to fail the ``sdc`` check.

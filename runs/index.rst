@@ -1,146 +1,278 @@
 Runs
 ====
 
+Each run that decided something has a record beside this table, named by its
+number. A level of ``flat`` is the routed top timed with the four routed
+slices inside it.
+
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Level
      - Stage reached
-     - WNS (ps)
+     - Setup WNS (ps)
      - TNS (ps)
-     - Hold (ps)
-     - Overflow
-     - DRC
-     - Area (um2)
+     - Hold WNS (ps)
+     - Overflow (tracks)
+     - Router violations
+     - DRC (markers)
+     - Die area (um2)
+     - Placed cells
    * - R01
-     - both
+     - slice
      - synthesis
-     - +8 slice, +3 top (estimate)
-     - 0
-     - 
-     - 
-     - 
-     - 3,423 slice cells
+     - +8
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R01
+     - top
+     - synthesis
+     - +3
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - R02
      - slice
      - global placement
      - +4.7
      - 0
-     - 
-     - 
-     - 
-     - 4,220 cells
+     -
+     -
+     -
+     -
+     - 14,421.8
+     - 25,412
    * - R03
-     - top
-     - global route (placement)
-     - 
-     - 
-     - 
-     - 1,698 at 70 um, 60 at 73 um
-     - 
-     - 
+     - top, 70.1 um spine
+     - global route
+     -
+     -
+     -
+     - 1,698
+     -
+     -
+     -
+     -
+   * - R03
+     - top, 73.0 um spine
+     - global route
+     -
+     -
+     -
+     - 60 to 63
+     -
+     -
+     -
+     -
+   * - R03
+     - top, 76.05 um spine
+     - global route
+     -
+     -
+     -
+     - 38
+     -
+     -
+     -
+     -
    * - R04
      - top
      - clock tree
      - +4.4
-     - 0
+     -
      - +14.4
      - 22
-     - 
-     - 6,745 cells
+     -
+     -
+     - 80,236.9
+     - 41,623
    * - R05
      - slice
      - GDS, partial sign-off
      - +22.3
-     - 0
+     -
      - +6.8
-     - 6 edges of one track
-     - 0 (router)
-     - 4,540.7 cells
+     - 6
+     - 0
+     -
+     -
+     - 28,599
    * - R06
      - top RTL
      - testbench
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - R07
      - both RTL
      - mutation check
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R08
+     - protocol
+     - model check
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - R09
      - slice
-     - GDS, power and ir
+     - GDS, power and IR drop
      - +24.5
-     - 0
+     -
      - +6.2
-     - 10 edges of one track
-     - 0 (router)
-     - 
+     - 10
+     - 0
+     -
+     -
+     -
    * - R10
      - top
      - GDS
-     - +33.8 (router)
+     - +33.8
      - 0
-     - 0 violations
-     - 2 tracks
-     - 0 (router)
-     - 66,588 with slices
+     -
+     - 2
+     - 0
+     -
+     - 83,234.2
+     -
    * - R11
-     - both
+     - flat
      - flat timing, routed
      - +100.6
      - 0
      - +6.3
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
    * - R12
-     - both
+     - slice
      - whole sign-off
-     - +24.5 slice, +79.1 flat
+     - +24.5
+     -
+     - +6.2
+     -
+     -
      - 0
-     - +6.2 slice, +6.3 flat
-     - slice 10 edges, top 3 tracks
-     - slice 0, top 76 (M4.W.3)
-     - 
+     -
+     -
+   * - R12
+     - top
+     - whole sign-off
+     -
+     -
+     -
+     -
+     -
+     - 76
+     -
+     -
+   * - R12
+     - flat
+     - flat timing
+     - +79.1
+     -
+     - +6.3
+     -
+     -
+     -
+     -
+     -
    * - R13
-     - both
+     - slice
      - global route
-     - 
-     - 
-     - 
-     - 1 track at each level
-     - 
-     - 
-   * - R14
-     - both
-     - whole sign-off, clean checkout
-     - +23.8 slice, +40.9 top, +55.3 flat
+     -
+     -
+     -
+     - 1
      - 0
-     - +2.9 slice, +10.8 top, +7.0 flat
-     - slice 1 track, top 2 tracks
-     - slice 0, top 520 (M4.W.3, on nested SRAM pins)
-     - slice 28,674 cells; top 66,491 with slices
-   * - R08
-     - protocol
-     - models
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+   * - R13
+     - top
+     - global route
+     - +28.8
+     -
+     - +11.6
+     - 1
+     - 0
+     -
+     -
+     -
+   * - R14
+     - slice
+     - whole sign-off, clean checkout
+     - +23.8
+     -
+     - +2.9
+     - 1
+     - 0
+     - 0
+     -
+     - 28,674
+   * - R14
+     - top
+     - whole sign-off, clean checkout
+     - +40.9
+     -
+     - +10.8
+     - 2
+     - 0
+     - 520
+     -
+     -
+   * - R14
+     - flat
+     - flat timing
+     - +55.3
+     -
+     - +7.0
+     -
+     -
+     -
+     -
+     -
 
-Records: ``r01_first_synthesis.rst`` to ``r14_clean_signoff.rst`` beside
-this file. Timing figures are at SS in func, hold at FF. Figures into and out
-of the slices at the top rest on the slice's abstract views and are
-estimates.
+Setup WNS and TNS are at SS in func, and hold WNS is at FF, with these
+exceptions. R01 gives the synthesis estimate, R02 the global placement with an
+ideal clock, R10 the router's own final report (which also lists no hold
+violation), and R13 the timing at global route after repair. The top's figures
+in R04 rest on the slice's abstract views and are estimates, and its placed
+cells are counted at legalized placement, before the tree.
+
+Overflow is what global routing leaves before detailed routing. The DRC column
+counts the markers that sign-off judges. The markers of rules that stock blocks
+break too are left out (19,227 for the slice in R12, and 19,447 for the slice
+and 209,981 for the top in R14). The top's 520 markers in R14 all lie on pins
+of the SRAMs inside the slices.
+
+Die area is the product of the outline that the record gives.
