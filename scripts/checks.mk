@@ -30,6 +30,8 @@ $(VT_CELL_MODELS) &: $(RVT_CELL_MODELS)
 	done
 
 # scan shift
+SCAN_SHIFT_HOLD := scan_en=1,scan_mode=1,mbist_mode=0,rst_n=1,ring_rst_n=1
+
 # $(call scan_shift,TOP,OUT_DIR,NETLISTS) traces the chains of the netlists,
 # then shifts a random pattern through every chain in the simulator and
 # compares it, delayed by the chain's length and inverted where the chain
@@ -37,7 +39,7 @@ $(VT_CELL_MODELS) &: $(RVT_CELL_MODELS)
 scan_shift = rm -rf $(2) && mkdir -p $(2) && \
   test -n "$(RVT_CELL_MODELS)" && \
   $(PYTHON) scripts/scan_shift.py $(3) --top $(1) --max-flops $(SCAN_CHAIN_LIMIT_FLOPS) \
-    --clocks clk,ring_clk --hold scan_en=1,scan_mode=1,mbist_mode=0,rst_n=1,ring_rst_n=1 \
+    --clocks clk,ring_clk --hold $(SCAN_SHIFT_HOLD) \
     --bench $(2)/scan_chains.sv --map $(2)/scan_map.tsv && \
   printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(3) \
     $(2)/scan_chains.sv tests/scan/scan_shift_tb.sv > $(2)/files.f && \
@@ -135,3 +137,40 @@ check-nested-pins-case:
 	! $(PYTHON) scripts/check_nested_pins.py --markers $(NESTED_PIN_CASE)/markers_bad.txt --rules M4.W.3 \
 	  --layer M4 --top-def $(NESTED_PIN_CASE)/top.def --block blk --block-def $(NESTED_PIN_CASE)/block.def \
 	  $(NESTED_PIN_CASE)/macro.lef
+
+# hand-off map
+# The scan and BIST map is traced from the routed netlists. The BIST run length
+# comes from the testbench's bist test on the RTL, with the plusargs of the
+# sign-off bench.
+VIEWS ?= $(BUILD)/views
+MAP_OUT := $(VIEWS)/map
+MAP_BENCH := $(CHECKS_OUT)/map_bench
+MAP_BENCH_ARGS := +test=bist +seed=6
+MAP_NETLISTS := $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) $(BUILD)/tdu_top/final/tdu_top.def \
+  $(BUILD)/tdu_slice/final/tdu_slice.def
+handoff_map = $(PYTHON) scripts/handoff_map.py --top-netlist $(1) --slice-netlist $(SLICE_FINAL_NETLIST) \
+  --top-def $(BUILD)/tdu_top/final/tdu_top.def --slice-def $(BUILD)/tdu_slice/final/tdu_slice.def \
+  --hold $(SCAN_SHIFT_HOLD) --bench-log $(MAP_BENCH)/bist.log --out $(2)
+.PHONY: handoff-map handoff-map-case
+
+$(MAP_BENCH)/bist.log: designs/tdu_top.json $(wildcard rtl/*.sv tb/*.sv) $(RESET_X_MODELS)
+	rm -rf $(MAP_BENCH) && mkdir -p $(MAP_BENCH)
+	$(PYTHON) $(FLOW_SCRIPTS)/level_files.py designs/tdu_top.json > $(MAP_BENCH)/files.f
+	printf '%s\n' $(RESET_X_MODELS) tb/tdu_ref_model.sv tb/tdu_tb_pkg.sv tb/tdu_tb.sv $(MAP_BENCH_ARGS) \
+	  >> $(MAP_BENCH)/files.f
+	$(call simulate,tdu_tb,$(MAP_BENCH)/files.f,6,$(MAP_BENCH)/bist_run.log)
+	mv $(MAP_BENCH)/bist_run.log $@
+
+handoff-map: $(MAP_NETLISTS) $(MAP_BENCH)/bist.log
+	rm -rf $(MAP_OUT)
+	$(call handoff_map,$(TOP_FINAL_NETLIST),$(MAP_OUT))
+
+# The top with one status flop's input tied low loses that macro's fail bit,
+# and the map must refuse it.
+MAP_CASE := $(CHECKS_OUT)/handoff_map_case
+handoff-map-case: $(MAP_NETLISTS) $(MAP_BENCH)/bist.log
+	rm -rf $(MAP_CASE) && mkdir -p $(MAP_CASE)
+	$(PYTHON) tests/cases/handoff_map/cut_status_bit.py $(TOP_FINAL_NETLIST) $(MAP_CASE)/tdu_top.v 'u_bist_ctrl.bist_fail[9]'
+	! $(call handoff_map,$(MAP_CASE)/tdu_top.v,$(MAP_CASE)/map) 2> $(MAP_CASE)/map.log
+	cat $(MAP_CASE)/map.log
+	grep -q 'reaches 0 status flops' $(MAP_CASE)/map.log
