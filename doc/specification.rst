@@ -617,7 +617,8 @@ the 64-cycle clear.
      - 1
      - 1
      - 0
-     - scan shift at 100 MHz, scan data ports only
+     - scan shift at 100 MHz, every port budget (the functional ones bind
+       nothing at that period)
    * - bist
      - 0
      - 0
