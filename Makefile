@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include flow/views.mk
 
 # landing check
 test: test-function test-slice test-top test-checks
@@ -34,10 +35,19 @@ test-top: top-synth
 test-checks: slice-floorplan-check-case top-scan-check-case check-reset-x check-reset-x-case check-scan-slice check-scan-slice-case \
   check-nested-pins-case
 
-# every level to GDS, then sign-off and the own checks, outside CI
-signoff: slice-final slice-abstract top-final top-power-sources
+# Every level to GDS with its hand-off views, then sign-off of both levels and
+# the own checks. The two sign-off runs are independent, since the top reads
+# the slice's power from its configuration, so make -j runs them side by side.
+.PHONY: signoff-slice signoff-top signoff-checks
+signoff: signoff-checks views
+
+signoff-slice: slice-final slice-abstract
 	$(SIGNOFF) run signoff/tdu_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-top: top-final top-power-sources
 	$(SIGNOFF) run signoff/tdu_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-checks: signoff-slice signoff-top
 	$(MAKE) check-scan-slice-routed check-scan-top-routed check-reset-x-netlist check-nested-pins flat-timing
 
 # protocol models, outside CI

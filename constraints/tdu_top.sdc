@@ -16,8 +16,11 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram7_128x64]
 
-# Outside drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Outside drivers and loads. The drivers stay off while timing views are
+# written, because the model would count the clock driver into every arc.
+if {![info exists views] || !$views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Port budgets against the mean clock arrival at the registers

@@ -199,27 +199,65 @@ flow into the scan map that is handed off with the block.
 Hand-off views
 --------------
 
-The Makefile builds the following views of ``tdu_slice`` and ``tdu_top``. Their
-files and the figures they carry will be listed here once the first complete
-build has run.
+``make views`` gathers the views of ``tdu_slice`` and ``tdu_top`` in
+``build/views/``, one folder for each level, once both levels are routed. It
+also writes ``manifest.txt`` there, a generated list of every file with its
+size, checksum and time, and the commit that the build ran from. The corners
+slow, typical and fast are the kit's SS, TT and FF libraries.
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 28 60
 
    * - View
-     - Contents
+     - Files
+     - Contents and limits
    * - GDS
-     - the routed layout of each level, the top with the slices merged in
+     - ``tdu_slice.gds``, ``tdu_top.gds``
+     - The routed layouts. The top's holds the four slices from the slice's
+       own GDS, which the build checks. The SRAM cells (``fakeram7_64x256``,
+       ``fakeregfile_64x64``, ``fakeram7_128x64``) are empty, because the kit
+       ships only stubs, and must be replaced by the memories' own layouts.
+       The merge also draws the standard cells and vias that both levels use
+       twice over in the top's file, with identical shapes.
    * - LEF
-     - the abstract of each level, the slice's with its pin budgets
+     - ``tdu_slice.lef``, ``tdu_top.lef``
+     - Abstracts with the signal pins where they are placed, and every
+       routing layer blocked over the whole outline. The top's signal pins
+       lie on its edges (M4 on the west and east, M5 on the north and south).
+       Its ``VDD`` and ``VSS`` are the M9 straps, but the grid's M1, M2, M6
+       and M8 shapes at the edge are listed as ports too, and should be
+       ignored. The slice's supplies are on M6.
    * - Liberty
-     - the timing model of each level at the sign-off corners
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing models for the level above, each corner written in a session
+       of its own, without the driving cells of the sign-off constraints.
+       The top's model times the slices through their Liberty views of the
+       same corner. Every figure rests on the SRAMs' typical-only views and
+       is an estimate. Exceptions with ``-to`` or ``-through``, such as the
+       bounds between ``clk`` and ``ring_clk``, are left out, so the model
+       may be tighter than the block.
    * - netlist
-     - the final Verilog netlist of each level
+     - ``tdu_slice.v``, ``tdu_top.v``
+     - The final netlists, without supply pins or physical-only cells
+       (taps, fill and decap).
    * - SPEF
-     - the extracted parasitics of each level
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - Parasitics extracted from the final layout as sign-off extracts them.
+       ASAP7 has one set of extraction rules, so the three files are the
+       same apart from their headers. The slices' parasitics are not in the
+       top's file: read ``tdu_slice_CORNER.spef`` for each copy
+       (``read_spef -path u_slice0`` and so on).
    * - SDC
-     - the constraints of each level for func, shift and bist
+     - ``sdc/LEVEL_func.sdc``, ``_shift``, ``_bist`` and ``sdc/LEVEL.sdc``
+     - The constraints of each mode as sign-off reads them. Each mode file
+       sources the shared file beside it, which sources sign-off's
+       ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. That file is not
+       copied, so an integrator needs it or an equivalent procedure.
+
+As an example of the Liberty views, the clock-to-output arc of
+``rast_req_ready`` at the smallest slew and load is 426, 289 and 212 ps in the
+slice and 547, 383 and 290 ps in the top, at slow, typical and fast.
 
 The BIST and scan map (the bit order of ``BIST_DONE`` and ``BIST_FAIL`` and the
 flops of every chain) goes with these views.

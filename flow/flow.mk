@@ -295,18 +295,21 @@ $(BUILD)/tdu_slice/clock/6_final_slow.txt: $(tdu_slice_RESULTS)/6_final.odb $(FL
 slice-routed-picture: $(BUILD)/tdu_slice/final/tdu_slice_routed.png
 slice-ci: slice-synth slice-floorplan slice-place slice-equivalence slice-floorplan-check
 
+# $(call abstract,LEVEL,STAGE,SDC,DIR,CORNER) writes a level's LEF and its
+# Liberty view at one corner, in a session with that corner alone
+abstract = ABSTRACT_ODB=$(abspath $(call results,$(1)))/$(2).odb \
+  ABSTRACT_SDC=$(abspath $(3)) ABSTRACT_DIR=$(abspath $(4)) \
+  ABSTRACT_CORNER=$(5) $(call orfs,$(1)) -s run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/abstract.tcl \
+  CORNERS=$(5) RUN_LOG_NAME_STEM=abstract_$(5) > $(4)/abstract_$(5).log 2>&1 || \
+  { tail -20 $(4)/abstract_$(5).log; exit 1; }
+
 # Slice abstract: LEF and one Liberty view a corner (the typical one for
-# sign-off at the top), each written in a session of its own from the views
-# SDC. SLICE_ABSTRACT_FROM = 4_cts lets
+# sign-off at the top), from the views SDC. SLICE_ABSTRACT_FROM = 4_cts lets
 # the top start before the slice is routed.
 SLICE_ABSTRACT_FROM ?= 6_final
-slice_abstract = ABSTRACT_ODB=$(abspath $(tdu_slice_RESULTS))/$(SLICE_ABSTRACT_FROM).odb \
-  ABSTRACT_SDC=$(abspath constraints/tdu_slice_views.sdc) ABSTRACT_DIR=$(abspath $(SLICE_VIEWS)) \
-  ABSTRACT_CORNER=$(1) $(call orfs,tdu_slice) -s run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/slice_abstract.tcl \
-  CORNERS=$(1) RUN_LOG_NAME_STEM=abstract_$(1) > $(SLICE_VIEWS)/abstract_$(1).log 2>&1 || \
-  { tail -20 $(SLICE_VIEWS)/abstract_$(1).log; exit 1; }
+slice_abstract = $(call abstract,tdu_slice,$(SLICE_ABSTRACT_FROM),constraints/tdu_slice_views.sdc,$(SLICE_VIEWS),$(1))
 slice-abstract: $(SLICE_VIEW_FILES)
-$(SLICE_VIEWS)/tdu_slice_slow.lib: $(tdu_slice_RESULTS)/$(SLICE_ABSTRACT_FROM).odb $(FLOW_SCRIPTS)/slice_abstract.tcl constraints/tdu_slice_views.sdc
+$(SLICE_VIEWS)/tdu_slice_slow.lib: $(tdu_slice_RESULTS)/$(SLICE_ABSTRACT_FROM).odb $(FLOW_SCRIPTS)/abstract.tcl constraints/tdu_slice_views.sdc
 	mkdir -p $(@D)
 	$(call slice_abstract,slow)
 $(SLICE_VIEWS)/tdu_slice_fast.lib: $(SLICE_VIEWS)/tdu_slice_slow.lib

@@ -161,7 +161,9 @@ $(MAP_BENCH)/bist.log: designs/tdu_top.json $(wildcard rtl/*.sv tb/*.sv) $(RESET
 	$(call simulate,tdu_tb,$(MAP_BENCH)/files.f,6,$(MAP_BENCH)/bist_run.log)
 	mv $(MAP_BENCH)/bist_run.log $@
 
-handoff-map: $(MAP_NETLISTS) $(MAP_BENCH)/bist.log
+VIEW_MAP_FILES := $(addprefix $(MAP_OUT)/,scan_chains.csv scan_flops.csv bist_map.csv handoff_map.rst)
+handoff-map: $(VIEW_MAP_FILES)
+$(VIEW_MAP_FILES) &: $(MAP_NETLISTS) $(MAP_BENCH)/bist.log scripts/handoff_map.py scripts/scan_shift.py
 	rm -rf $(MAP_OUT)
 	$(call handoff_map,$(TOP_FINAL_NETLIST),$(MAP_OUT))
 

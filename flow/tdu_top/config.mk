@@ -13,11 +13,13 @@ SLICE_VIEWS    ?= $(FLOW_DIR)/../build/tdu_slice/abstract
 SLICE_LEF      ?= $(SLICE_VIEWS)/tdu_slice.lef
 SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/tdu_slice_slow.lib
 SLICE_FAST_LIB ?= $(SLICE_VIEWS)/tdu_slice_fast.lib
+SLICE_TYPICAL_LIB ?= $(SLICE_VIEWS)/tdu_slice_typical.lib
 export MACRO_LEFS        = $(SLICE_LEF) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export ADDITIONAL_LEFS  += $(MACRO_LEFS)
 export ADDITIONAL_LIBS  += $(SLICE_SLOW_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(SLICE_SLOW_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_TYPICAL_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 export GDS_ALLOW_EMPTY   = fake.*
 export SLVT_LIMIT        = 25
 

@@ -1,6 +1,6 @@
-# Slice abstract at one corner: that corner's timing view, and the LEF with
-# the slow one. Only the one corner is loaded, since with both the fast view
-# would take the slow clock-to-output.
+# Abstract of a level at one corner: that corner's timing view, and the LEF
+# with the slow one. Only the one corner is loaded, since with both the fast
+# view would take the slow clock-to-output.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -22,14 +22,15 @@ if {[file exists $spef]} {
 }
 
 # The model carries the tree's own delay in its arcs; the source latency
-# belongs to the top.
+# belongs to the level above.
 set_clock_latency -source 0 [all_clocks]
 
+set design $::env(DESIGN_NAME)
 set corner $::env(ABSTRACT_CORNER)
 file mkdir $::env(ABSTRACT_DIR)
-write_timing_model -scene $corner -library_name tdu_slice_$corner -cell_name tdu_slice \
-  $::env(ABSTRACT_DIR)/tdu_slice_$corner.lib
+write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design \
+  $::env(ABSTRACT_DIR)/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/tdu_slice.lef
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
 }
 puts "abstract $corner from [file tail $::env(ABSTRACT_ODB)]"
