@@ -35,6 +35,7 @@ tdu_slice_HOOKS_3_3_place_gp := $(FLOW_SCRIPTS)/scan_stitch.tcl
 tdu_slice_HOOKS_4_1_cts := $(FLOW_SCRIPTS)/cts_macro_clocks.tcl $(FLOW_SCRIPTS)/post_cts.tcl \
   $(FLOW_SCRIPTS)/macro_clock_balance.tcl
 tdu_slice_HOOKS_5_1_grt := $(FLOW_SCRIPTS)/slice_grt.tcl $(FLOW_SCRIPTS)/macro_clock_balance.tcl
+tdu_slice_HOOKS_5_2_route := $(FLOW_SCRIPTS)/route_hold_eco.tcl
 
 # The slice's abstract, which the top reads in place of the slice
 SLICE_VIEWS := $(BUILD)/tdu_slice/abstract

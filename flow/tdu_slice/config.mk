@@ -62,3 +62,9 @@ export HOLD_SLACK_MARGIN = 5
 
 # grt
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/slice_grt.tcl
+
+# route
+# The route stage drops HOLD_SLACK_MARGIN, so the routed hold repair gets
+# the same margin under a name of its own.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_hold_eco.tcl
+export ROUTE_HOLD_MARGIN = 5
