@@ -11,7 +11,8 @@ VIEW_MAP_FILES ?=
 # $(call view_files,LEVEL) lists a level's views
 view_files = $(addprefix $(VIEWS)/$(1)/,$(1).gds $(1).lef $(1).v \
   $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),sdc/$(1)_$(mode).sdc) sdc/$(1).sdc)
+  $(foreach mode,$(VIEW_MODES),sdc/$(1)_$(mode).sdc \
+    $(foreach corner,$(VIEW_CORNERS),sdc/$(1)_$(mode)_$(corner)_effective.sdc)) sdc/$(1).sdc)
 VIEW_FILES := $(foreach level,$(LEVELS),$(call view_files,$(level))) $(VIEW_MAP_FILES)
 
 .PHONY: views
@@ -75,9 +76,22 @@ $(VIEWS)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final/$(1).def $(FLOW_SCRIPTS)/extract_
 
 # The mode files source the level's shared file beside them, and that file
 # sources sign-off's helpers (/opt/signoff/sdc.tcl).
-$(VIEWS)/$(1)/sdc/%.sdc: constraints/%.sdc
+$(VIEWS)/$(1)/sdc/$(1)%.sdc: constraints/$(1)%.sdc
 	mkdir -p $$(@D)
 	cp $$< $$@
+
+# Each mode also as the routed level reads it at each corner, on the hand-off
+# parasitics, in a session with that corner alone, since the reference
+# registers of the port budgets differ between corners
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),
+$(VIEWS)/$(1)/sdc/$(1)_$(mode)_$(corner)_effective.sdc: $$($(1)_RESULTS)/6_final.odb $(VIEWS)/$(1)/$(1)_$(corner).spef \
+    constraints/$(1)_$(mode).sdc constraints/$(1).sdc $(FLOW_SCRIPTS)/effective_sdc.tcl
+	mkdir -p $$(@D) $(BUILD)/$(1)/effective
+	EFFECTIVE_ODB=$$(abspath $$<) EFFECTIVE_SPEF=$$(abspath $(VIEWS)/$(1)/$(1)_$(corner).spef) EFFECTIVE_MODE_SDC=$$(abspath constraints/$(1)_$(mode).sdc) \
+	  EFFECTIVE_SDC=$$(abspath $$@) $$(call orfs,$(1)) -s run RUN_SCRIPT=$(CURDIR)/$(FLOW_SCRIPTS)/effective_sdc.tcl \
+	  CORNERS=$(corner) RUN_LOG_NAME_STEM=effective_$(mode)_$(corner) > $(BUILD)/$(1)/effective/$(mode)_$(corner).log 2>&1 || \
+	  { tail -20 $(BUILD)/$(1)/effective/$(mode)_$(corner).log; exit 1; }
+))
 endef
 
 $(eval $(call level_views,tdu_slice,$(SLICE_VIEWS)))
