@@ -20,17 +20,38 @@ test: test-function test-slice test-top test-checks
 
 test-function: test-function-top test-function-slice
 
+# The function groups of a level run as separate sign-off runs side by side,
+# because each builds its own testbench and that build is one long compile
+# on a single core. Top mutants is the longest chain, so it gets the most
+# cores. Each entry is OUT:GROUPS:CORES.
+TOP_FUNCTION_RUNS := top-mutants:mutants:$(THREADS) top-function:lock,design,bench:1 top-coverage:coverage:1
+SLICE_FUNCTION_RUNS := slice-mutants:mutants:2 slice-function:lock,design,bench:1 slice-coverage:coverage:1
+
+# $(call signoff_side_by_side,CONFIG,RUNS) starts the runs at once, each with
+# its log beside its folder, prints the logs when all have ended and fails
+# if any run failed
+signoff_background = { $(SIGNOFF) run $(1) -j $(word 3,$(2)) --only $(word 2,$(2)) --out $(CI_OUT)/$(word 1,$(2)) \
+  > $(CI_OUT)/$(word 1,$(2)).log 2>&1; echo $$? > $(CI_OUT)/$(word 1,$(2)).status; } &
+signoff_side_by_side = mkdir -p $(CI_OUT) && rm -f $(foreach run,$(2),$(CI_OUT)/$(firstword $(subst :, ,$(run))).status) || exit 1; \
+  $(foreach run,$(2),$(call signoff_background,$(1),$(subst :, ,$(run)))) wait; \
+  status=0; for out in $(foreach run,$(2),$(firstword $(subst :, ,$(run)))); do \
+    cat $(CI_OUT)/$$out.log; test "$$(cat $(CI_OUT)/$$out.status 2>/dev/null)" = 0 || status=1; \
+  done; exit $$status
+
 test-function-top:
-	$(SIGNOFF) run signoff/tdu_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function
+	$(call signoff_side_by_side,signoff/tdu_top.toml,$(TOP_FUNCTION_RUNS))
 
 test-function-slice:
-	$(SIGNOFF) run signoff/tdu_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice-function
+	$(call signoff_side_by_side,signoff/tdu_slice.toml,$(SLICE_FUNCTION_RUNS))
+
+# The early runs need two cores each to end well before top mutants.
+EARLY_CORES := 2
 
 test-slice: slice-ci
-	$(SIGNOFF) run signoff/tdu_slice.toml -j $(THREADS) --early $(BUILD)/tdu_slice/placed/tdu_slice.def --out $(CI_OUT)/slice-early
+	$(SIGNOFF) run signoff/tdu_slice.toml -j $(EARLY_CORES) --early $(BUILD)/tdu_slice/placed/tdu_slice.def --out $(CI_OUT)/slice-early
 
 test-top: top-synth
-	$(SIGNOFF) run signoff/tdu_top.toml -j $(THREADS) --early $(BUILD)/tdu_top/synth/tdu_top.v --out $(CI_OUT)/top-early
+	$(SIGNOFF) run signoff/tdu_top.toml -j $(EARLY_CORES) --early $(BUILD)/tdu_top/synth/tdu_top.v --out $(CI_OUT)/top-early
 
 test-checks: slice-floorplan-check-case top-scan-check-case check-reset-x check-reset-x-case check-scan-slice check-scan-slice-case \
   check-nested-pins-case

@@ -261,6 +261,17 @@ slices inside it.
      -
      -
      -
+   * - R15
+     - both
+     - landing check (CI), 25.1 to 17.0 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Setup WNS and TNS are at SS in func, and hold WNS is at FF, with these
 exceptions. R01 gives the synthesis estimate, R02 the global placement with an

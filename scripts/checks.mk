@@ -42,7 +42,7 @@ scan_shift = rm -rf $(2) && mkdir -p $(2) && \
     --clocks clk,ring_clk --hold $(SCAN_SHIFT_HOLD) \
     --bench $(2)/scan_chains.sv --map $(2)/scan_map.tsv && \
   printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(3) \
-    $(2)/scan_chains.sv tests/scan/scan_shift_tb.sv > $(2)/files.f && \
+    $(2)/scan_chains.sv tb/scan_shift_tb.sv > $(2)/files.f && \
   { $(call simulate,scan_shift_tb,$(2)/files.f,1,$(2)/shift.log); } && \
   grep -E '^(shifting|SCAN SHIFT)' $(2)/shift.log && \
   grep -q '^SCAN SHIFT PASS' $(2)/shift.log
@@ -84,7 +84,7 @@ check-scan-slice-case: $(BUILD)/tdu_slice/placed/tdu_slice.def $(CELL_MODELS)
 # The RTL run takes the kit's model of the clock gate that the RTL instantiates.
 RESET_X_MODELS := $(MACRO_MODELS) $(ASAP7_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 reset_x_rtl_files = $(PYTHON) $(FLOW_SCRIPTS)/level_files.py designs/tdu_top.json > $(1) && \
-  printf '%s\n' $(RESET_X_MODELS) tests/reset_x/reset_x_tb.sv >> $(1)
+  printf '%s\n' $(RESET_X_MODELS) tb/reset_x_tb.sv >> $(1)
 reset_x_result = grep -E '^(functional ports|RESET X)' $(1) && grep -q '^RESET X PASS' $(1)
 
 check-reset-x:
@@ -98,7 +98,7 @@ check-reset-x-netlist: $(BUILD)/tdu_top/synth/tdu_top.v $(BUILD)/tdu_slice/synth
 	mkdir -p $(CHECKS_OUT)/reset_x
 	test -n "$(RVT_CELL_MODELS)"
 	printf '%s\n' rtl/tdu_pkg.sv $(MACRO_MODELS) $(CELL_MODELS) $(BUILD)/tdu_top/synth/tdu_top.v \
-	  $(BUILD)/tdu_slice/synth/tdu_slice.v tests/reset_x/reset_x_tb.sv > $(CHECKS_OUT)/reset_x/netlist.f
+	  $(BUILD)/tdu_slice/synth/tdu_slice.v tb/reset_x_tb.sv > $(CHECKS_OUT)/reset_x/netlist.f
 	$(call simulate,reset_x_tb,$(CHECKS_OUT)/reset_x/netlist.f,1,$(CHECKS_OUT)/reset_x/netlist.log)
 	$(call reset_x_result,$(CHECKS_OUT)/reset_x/netlist.log)
 
