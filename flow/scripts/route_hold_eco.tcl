@@ -29,60 +29,68 @@ proc hold_summary {label} {
 routed_timing $eco_spef
 set lines [list [hold_summary before]]
 
-# Placement and masters before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-
-global_route -start_incremental
-repair_timing -hold -setup_margin 0 -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
-
-# Legalize the new cells around the others
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst isPlaced] && ![$inst isFixed]} {
-    $inst setPlacementStatus LOCKED
+# The repair also pads endpoints that meet hold narrowly, which would add
+# hundreds of buffers to a level that already keeps the margin, so it runs
+# only where the routed hold misses it.
+if {[worst_slack -min -corner fast] >= $::env(ROUTE_HOLD_MARGIN)} {
+  lappend lines "margin kept, no repair"
+  puts "hold eco: margin kept, no repair"
+} else {
+  # Placement and masters before the repair
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 2]
-  }
-}
 
-# Nets whose pins were added, resized or moved lose their wires
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-      continue
+  global_route -start_incremental
+  repair_timing -hold -setup_margin 0 -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+
+  # Legalize the new cells around the others
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst isPlaced] && ![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
     }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 2]
     }
   }
-}
-set rerouted 0
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-global_route -end_incremental
-set added [expr {[llength [$block getInsts]] - [dict size $before]}]
-lappend lines "cells added $added, nets routed again $rerouted"
-puts "hold eco: cells added $added, nets routed again $rerouted"
 
-detailed_route {*}$::all_args
+  # Nets whose pins were added, resized or moved lose their wires
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  set rerouted 0
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  global_route -end_incremental
+  set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+  lappend lines "cells added $added, nets routed again $rerouted"
+  puts "hold eco: cells added $added, nets routed again $rerouted"
+
+  detailed_route {*}$::all_args
+}
 
 routed_timing $eco_spef
 lappend lines [hold_summary after]

@@ -4,7 +4,7 @@
 # lie at the slice's end, away from the gap between them. Left at its foot,
 # the upper store's read data all turned down past its corner into the gap,
 # more wires than global routing had tracks for there. The scoreboards stand
-# level with them, pins facing west, so the check logic sits in the channel
+# beside them, pins facing west, so the check logic sits in the channel
 # between the two pin edges. The channel holds the halos and the hold-buffer
 # depth in front of both pin edges.
 
@@ -109,14 +109,34 @@ foreach name $colour_stores y $colour_y orientation $colour_orientations {
   place_macro -macro_name $name -location [list $colour_x $y] -orientation $orientation -exact
 }
 
-# scoreboards, centred on their colour store
+# Scoreboards. The lower one is centred on its colour store. The upper one
+# stands against the top edge of the core: centred, it was level with the
+# feedthrough response pins of the spine edge (y 80 to 99 um), and those
+# 273 wires had only M6 to cross it, more than M6 holds there. At the top it
+# is level with the raster pins instead, whose first cells stand east of it.
 set score_master [[$block findInst [lindex $scoreboards 0]] getMaster]
 set score_height [ord::dbu_to_microns [$score_master getHeight]]
 set score_x [on_grid [expr {$colour_x + $colour_width + $channel}] $core_left $site_width]
-foreach name $scoreboards y $colour_y {
-  set centre [expr {$y + $colour_height / 2.0 - $score_height / 2.0}]
-  set y [on_pin_grid $centre $core_bottom $row_height [pin_phase $score_master R0] down]
+set score_y [list \
+  [expr {[lindex $colour_y 0] + $colour_height / 2.0 - $score_height / 2.0}] \
+  [expr {$core_top - $score_height}]]
+foreach name $scoreboards y $score_y {
+  set y [on_pin_grid $y $core_bottom $row_height [pin_phase $score_master R0] down]
   place_macro -macro_name $name -location [list $score_x $y] -orientation R0 -exact
+}
+
+# Soft blockage in front of the colour stores' pin edges. Each store's read
+# and write data run along its pin edge, between the pins at the store's far
+# end and the colour path in the gap between the stores, and global placement
+# packed the collar muxes and the merge cells into the same column. Hold
+# buffers and repairs may still be legalized in the strip.
+set strip_width $::env(SLICE_PIN_EDGE_STRIP)
+foreach name $colour_stores {
+  set box [[$block findInst $name] getBBox]
+  set strip_left [expr {[$box xMax] + [ord::microns_to_dbu $halo]}]
+  set strip_right [expr {$strip_left + [ord::microns_to_dbu $strip_width]}]
+  set strip [odb::dbBlockage_create $block $strip_left [$box yMin] $strip_right [$box yMax]]
+  $strip setSoft
 }
 
 foreach name [concat $colour_stores $scoreboards] {

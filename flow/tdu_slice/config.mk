@@ -40,6 +40,8 @@ export MACRO_PLACE_HALO  = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export HOLD_BUFFER_DEPTH = 10
+# Width of the soft placement blockage in front of each colour store's pins
+export SLICE_PIN_EDGE_STRIP = 4
 export TAPCELL_TCL       = $(FLOW_DIR)/scripts/slice_taps.tcl
 export TAP_DISTANCE      = 25
 export PDN_TCL           = $(FLOW_DIR)/scripts/slice_pdn.tcl
