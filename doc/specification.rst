@@ -758,9 +758,14 @@ compute response queue (1,099) and the two input skid buffers (about 570 each),
 as run R01 shows.
 
 Inside the slice the two colour stores stand along the outer edge with their pin
-edges turned inward, and the scoreboards stand next to the check logic. About
-10 um of cells lie in front of every macro pin edge for the hold buffers that
-the kit's SRAMs need. The macros block M1 to M4, so the feedthrough pins on the
+edges turned inward, and the scoreboards stand next to the check logic. The
+lower scoreboard is centred on its colour store. The upper one stands against
+the top of the core, clear of the rows of the spine edge's feedthrough
+response pins, whose wires could cross a scoreboard on M6 alone (run R16).
+About 10 um of cells lie in front of every macro pin edge for the hold buffers
+that the kit's SRAMs need, and a soft placement blockage 4 um wide in front of
+each colour store's pin edge keeps that column clear for the stores' data
+wires, which run along it to the colour path in the gap between the stores. The macros block M1 to M4, so the feedthrough pins on the
 outer edge use M6, which passes over them.
 
 .. list-table:: Slice pins
