@@ -76,7 +76,7 @@ $(VIEWS)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final/$(1).def $(FLOW_SCRIPTS)/extract_
 
 # The mode files source the level's shared file beside them, and that file
 # sources sign-off's helpers (/opt/signoff/sdc.tcl).
-$(VIEWS)/$(1)/sdc/$(1)%.sdc: constraints/$(1)%.sdc
+$(VIEWS)/$(1)/sdc/%.sdc: constraints/%.sdc
 	mkdir -p $$(@D)
 	cp $$< $$@
 
