@@ -272,6 +272,39 @@ slices inside it.
      -
      -
      -
+   * - R16
+     - slice
+     - global route
+     - +18.1
+     -
+     -
+     - 3
+     -
+     -
+     -
+     -
+   * - R16
+     - top
+     - global route
+     - +28.8
+     -
+     - +10.9
+     - 2
+     -
+     -
+     -
+     -
+   * - R17
+     - slice
+     - partial sign-off
+     - +23.2
+     -
+     - +5.4
+     -
+     - 0
+     -
+     -
+     -
 
 Setup WNS and TNS are at SS in func, and hold WNS is at FF, with these
 exceptions. R01 gives the synthesis estimate, R02 the global placement with an
