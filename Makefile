@@ -57,15 +57,16 @@ test-checks: slice-floorplan-check-case top-scan-check-case check-reset-x check-
   check-nested-pins-case
 
 # Every level to GDS with its hand-off views, then sign-off of both levels and
-# the own checks. The two sign-off runs are independent, since the top reads
-# the slice's power from its configuration, so make -j runs them side by side.
+# the own checks. The top's run judges the slice as a hardened block, and its
+# levels check needs the slice's own run to have passed on the same GDS, so
+# the top's run waits for the slice's. The top's layout is built meanwhile.
 .PHONY: signoff-slice signoff-top signoff-checks
 signoff: signoff-checks views
 
 signoff-slice: slice-final slice-abstract
 	$(SIGNOFF) run signoff/tdu_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-top: top-final top-power-sources
+signoff-top: top-final top-power-sources signoff-slice
 	$(SIGNOFF) run signoff/tdu_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-checks: signoff-slice signoff-top
