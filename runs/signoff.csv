@@ -1,30 +1,30 @@
 name,figure,value
 tdu_slice,bench_cycles,6603
 tdu_slice,bench_quads_per_kcycle,3976
-tdu_slice,cell_area_um2,4544.43
+tdu_slice,cell_area_um2,4538.94
 tdu_slice,core_area_um2,13907.6
 tdu_slice,die_area_um2,14421.8
 tdu_slice,excepted_endpoints,0
 tdu_slice,exceptions,6
-tdu_slice,hold_slack_ns,0.00285
+tdu_slice,hold_slack_ns,0.005398
 tdu_slice,period_ns,1.25
-tdu_slice,power_mw,30.3174
-tdu_slice,setup_slack_ns,0.023819
+tdu_slice,power_mw,30.236
+tdu_slice,setup_slack_ns,0.023188
 tdu_slice,synth_cells,21446
 tdu_slice,timed_endpoints,44889
-tdu_slice,wire_length_um,313740
+tdu_slice,wire_length_um,306694
 tdu_top,bench_cycles,6603
 tdu_top,bench_quads_per_kcycle,3976
-tdu_top,cell_area_um2,8236.1
+tdu_top,cell_area_um2,8338.94
 tdu_top,core_area_um2,83234.2
 tdu_top,die_area_um2,83234.2
 tdu_top,excepted_endpoints,552
 tdu_top,exceptions,15
-tdu_top,hold_slack_ns,0.0108
+tdu_top,hold_slack_ns,0.012283
 tdu_top,max_delays_ns,1.25
 tdu_top,period_ns,1.25
-tdu_top,power_mw,145.701
-tdu_top,setup_slack_ns,0.040939
+tdu_top,power_mw,145.906
+tdu_top,setup_slack_ns,0.074648
 tdu_top,synth_cells,32145
 tdu_top,timed_endpoints,101263
-tdu_top,wire_length_um,898964
+tdu_top,wire_length_um,896937
