@@ -305,6 +305,39 @@ slices inside it.
      -
      -
      -
+   * - R18
+     - slice
+     - whole sign-off, clean checkout
+     - +23.2
+     -
+     - +5.4
+     - 3
+     - 0
+     - 0
+     - 14,421.8
+     - 28,240
+   * - R18
+     - top
+     - whole sign-off, clean checkout
+     - +74.6
+     -
+     - +12.3
+     - 0
+     - 0
+     - 624
+     - 83,234
+     - 45,757
+   * - R18
+     - flat
+     - flat timing
+     - +67.1
+     -
+     - +6.6
+     -
+     -
+     -
+     -
+     -
 
 Setup WNS and TNS are at SS in func, and hold WNS is at FF, with these
 exceptions. R01 gives the synthesis estimate, R02 the global placement with an
@@ -316,7 +349,13 @@ cells are counted at legalized placement, before the tree.
 Overflow is what global routing leaves before detailed routing. The DRC column
 counts the markers that sign-off judges. The markers of rules that stock blocks
 break too are left out (19,227 for the slice in R12, and 19,447 for the slice
-and 209,981 for the top in R14). The top's 520 markers in R14 all lie on pins
-of the SRAMs inside the slices.
+and 209,981 for the top in R14; 18,436 and 210,115 in R18). The top's 520
+markers in R14 and 624 in R18 all lie on pins of the SRAMs inside the slices.
+
+The top's overflow figures of R13, R14 and R16 were read from the congestion
+report of the stage's last route, which the router warns (GRT-1279) may still
+hold the markers of the incremental route before it; in R18 that report held
+4 such markers while the router's final table read 0. The earlier figures may
+therefore count stale markers; their logs were not kept.
 
 Die area is the product of the outline that the record gives.
