@@ -42,16 +42,19 @@ SLICE_VIEWS := $(BUILD)/tdu_slice/abstract
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/tdu_slice.lef $(SLICE_VIEWS)/tdu_slice_slow.lib $(SLICE_VIEWS)/tdu_slice_fast.lib \
   $(SLICE_VIEWS)/tdu_slice_typical.lib
 
-# top, with the slice as a hardened block. Synthesis binds the slice to its
-# slow view once that is written, and before that (as in CI) keeps it a
-# black box with the ports of its RTL.
+# top, with the slice as a hardened block. Synthesis always keeps the slice
+# a black box with the ports of its RTL, as in CI, so the top's netlist does
+# not depend on whether the slice's views stood when make read this file: a
+# clean build synthesized it without them, and a second make with them
+# synthesized it again, differently. Placement and the later stages time the
+# slice by its views.
 tdu_top_RTL ?= $(call design_files,tdu_top,tdu_slice)
 tdu_top_SDC ?= constraints/tdu_top_flow.sdc
 tdu_top_CLOCKS := clk ring_clk
 tdu_top_SCAN_OUTPUTS := scan_out
 tdu_top_BLACKBOXES := tdu_slice
 tdu_top_MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram7_128x64.lib
-tdu_top_BLOCK_LIBS := $(wildcard $(SLICE_VIEWS)/tdu_slice_slow.lib)
+tdu_top_BLOCK_LIBS :=
 tdu_top_LEFS := $(ASAP7_CELL_LEFS) $(ASAP7_DIR)/lef/fakeram7_128x64.lef $(SLICE_VIEWS)/tdu_slice.lef
 tdu_top_STAGE_INPUTS := $(SLICE_VIEW_FILES)
 # The routing capacity script is read at the floorplan, which keeps its
