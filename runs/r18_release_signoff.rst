@@ -197,12 +197,9 @@ Every own check passed:
   Flat timing also reported the clock gap at the boundary over its 30 ps
   target in 2 directions at SS and in 1 at FF, over 27,755 endpoints across a
   slice boundary (R14: 24.4 ps at most). The boundary tables were not read
-  before the build was lost. The likely cause, read from the scripts and the
-  slice's clock report after the run and not confirmed in this run: the
-  top's tree places each slice's registers by a fixed slice insertion of
-  195 ps (measured in R11), while the slice's tree of this layout reaches its
-  port registers 216.8 ps after the pin at SS (its clock report), so the
-  slices' registers stand about 22 ps later than the top's tree planned.
+  before the build was lost. A first reading after the run, that the top's
+  fixed slice insertion of 195 ps had gone stale, was tested in R21 and was
+  wrong; R19 reads the tables of this layout.
 
 The hand-off map found all 17 BIST done bits set within 2,695 clk cycles
 (testbench seed 6).
