@@ -973,6 +973,10 @@ and up to 43.1 ps between registers across a boundary (run R11). After the
 tree is built, one buffer in front of each slice clock pin is sized so that
 the slice's registers fall nearest the mean arrival of the top registers on
 its pins. The widest gap is then 24.4 ps at SS and 21.7 ps at FF (run R14).
+The slice's registers are taken to lie 195 ps after its clock pin, as flat
+timing measured them in place; the routed slice's own clock report gives
+216.8 ps to its port registers, and a top built on that figure left the
+slices' registers 20 to 27 ps ahead of its own (run R21).
 
 All slice outputs come from flops and all slice inputs end at flops, and the top
 drives and captures them from flops, so each side of a slice port owns about
