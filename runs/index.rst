@@ -338,6 +338,83 @@ slices inside it.
      -
      -
      -
+   * - R19
+     - slice
+     - whole sign-off, clean checkout
+     - +23.2
+     -
+     - +5.4
+     - 3
+     - 0
+     - 0
+     - 14,421.8
+     - 28,240
+   * - R19
+     - top
+     - whole sign-off, clean checkout
+     - +74.6
+     -
+     - +12.3
+     - 0
+     - 0
+     - 624
+     - 83,234
+     - 45,757
+   * - R19
+     - flat
+     - flat timing
+     - +67.1
+     -
+     - +6.6
+     -
+     -
+     -
+     -
+     -
+   * - R20
+     - slice
+     - global route
+     - +16.6
+     -
+     -
+     - 3
+     -
+     -
+     - 14,421.8
+     -
+   * - R21
+     - slice
+     - partial sign-off
+     - +23.2
+     -
+     - +5.4
+     -
+     - 0
+     -
+     - 14,421.8
+     - 28,240
+   * - R21
+     - top
+     - partial sign-off
+     - +71.3
+     -
+     - +7.0
+     - 1
+     - 0
+     -
+     - 83,234
+     - 43,991
+   * - R21
+     - flat
+     - flat timing
+     - +83.6
+     -
+     - +6.6
+     -
+     -
+     -
+     -
+     -
 
 Setup WNS and TNS are at SS in func, and hold WNS is at FF, with these
 exceptions. R01 gives the synthesis estimate, R02 the global placement with an

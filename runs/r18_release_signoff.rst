@@ -170,7 +170,10 @@ windows in this run; its other draws were run on the R14 layout.
 Flat timing and own checks
 --------------------------
 
-Every own check passed:
+Every own check passed. R19 later found that the make running the own checks
+rebuilt the top from a second synthesis, so the top's scan-shift and reset
+checks below ran on that rebuilt top, not on the judged one (R19, fixed in
+``869a726``):
 
 - Scan shift: the slice's 24 chains of 278 to 279 flops, and the top's 145
   chains, 40,502 flops, 156 to 346 a chain (144 on clk, 1 on ring_clk).
