@@ -78,3 +78,11 @@ model:
 
 clean:
 	rm -rf $(BUILD)/tdu_slice $(BUILD)/tdu_top $(CI_OUT)
+
+# The layout pictures of the README and the specification, scaled from the
+# routed levels' pictures with ImageMagick (Debian's imagemagick). Not part
+# of make test.
+.PHONY: doc-images
+doc-images: $(BUILD)/tdu_top/final/tdu_top_routed.png $(BUILD)/tdu_slice/final/tdu_slice_routed.png
+	convert $(BUILD)/tdu_top/final/tdu_top_routed.png -resize 900x doc/images/tdu_top_routed.png
+	convert $(BUILD)/tdu_slice/final/tdu_slice_routed.png -resize 600x doc/images/tdu_slice_routed.png
