@@ -8,23 +8,43 @@ port, and the GPU's register ring passes through the ring node. The block is a
 hard macro of 332.910 x 250.020 um (run R10), with its pins on the edges
 below.
 
-.. list-table:: Pin edges
+.. list-table:: Pins by edge
    :header-rows: 1
 
    * - Edge
+     - Layer
+     - Pins
      - Ports
    * - north
+     - M5
+     - 299
      - raster port (``rast_``), over the spine
    * - west
+     - M4
+     - 1,136
      - link 0 beside the north-west slice, link 1 beside the south-west slice
    * - east
+     - M4
+     - 1,136
      - link 2 beside the north-east slice, link 3 beside the south-east slice
    * - south
+     - M5
+     - 484
      - dispatch port (``disp_``), register ring (``ring_in_``, ``ring_out_``),
-       ``ring_in_node_id``, scan and test controls, ``clk``, ``rst_n``,
-       ``ring_clk``, ``ring_rst_n``
+       ``ring_in_node_id``, ``scan_in`` and ``scan_out`` (145 bits each), test
+       controls, ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
 
-The raster port's 810 ps budget assumes that the fragment backend sits across
+``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide at a pitch of 5.4 um
+for each rail, running the full height of the block. Every routing layer from
+M1 to M9 is blocked over the whole outline in the block's LEF, so the chip
+routes no signal across the block and joins its supply on M9 only. The top uses
+M2 to M7 for its own signals and M1, M2 and M5 to M9 for its grid, and each
+slice routes up to M6.
+
+Every port has a budget that counts from the mean clock arrival at the block's
+registers. The budgets and their derivation are given in the timing
+constraints (sections Top port budgets and Slice port budgets). The raster
+port's 810 ps budget assumes that the fragment backend sits across
 the cluster. Its signals should be registered close to the backend, because
 the block spends the rest of the cycle reaching its own input register. The
 links' 560 ps and the dispatch port's 500 ps leave room for a short route. Every
@@ -55,6 +75,78 @@ one of them is dropped with ``ERR_DONE_DEAD`` and its releases would raise
 ``ERR_BELOW_ZERO``. A ring reset drops a ring request in flight without a
 response, so the ring master needs a time-out for it, and leaves all core
 traffic alone.
+
+
+Clock insertion
+---------------
+
+The port budgets count from the mean arrival of each clock at the registers
+behind the ports, so the chip's clock must reach the ``clk`` pin that much
+earlier than its own registers' clock to keep the full budget. The tree
+delivers ``clk`` to the slices' clock pins early enough to cancel their own
+insertion, so registers in the slices and in the top see about the same
+arrival.
+
+.. list-table:: Mean clock arrival at the port registers, from the clock pin, and their skew (run R19, sign-off's figures)
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Port-register skew (ps)
+   * - ``tdu_top``
+     - ``clk``
+     - 392.6
+     - 281.3
+     - 217.6
+     - 8.5
+   * - ``tdu_top``
+     - ``ring_clk``
+     - 87.0
+     - 62.5
+     - 48.6
+     - 8.5, both clocks
+   * - ``tdu_slice``, alone
+     - ``clk``
+     - 215.8
+     - 150.9
+     - 114.8
+     - 19.3
+
+In place, the slices' registers reach 398.3 to 401.7 ps at SS against 392.6 ps
+for the top's (flat timing, run R19); the slice's own figure counts from a
+clock port driven through the constraints' driving cell and overstates its
+insertion in place by about 21 ps (run R21).
+
+Slices
+------
+
+The four slices are one routed layout, placed R0 in the west half of the top
+(``u_slice0`` north, ``u_slice2`` south) and MY in the east half (``u_slice1``
+north, ``u_slice3`` south). Mirroring about the vertical axis keeps every pin
+at its height, so the spine-edge pins face the spine and the feedthrough pins
+face the die edge in both orientations, and the slice's port budgets hold for
+both. The slice abstract in the hand-off views is the one the top was built
+on, with its pins where the slice places them in R0.
+
+Power
+-----
+
+The block runs from one supply, 0.7 V nominal, with ``VDD`` and ``VSS`` on its
+M9 straps. On the workload test at the typical corner (run R19) each slice
+draws 30.2 mW and the whole block 145.9 mW, SRAMs included from
+their Liberty views. These figures come from a simulation without cell delays,
+so glitch power is left out, and they are estimates.
+
+The specification gives the static drop 0.5% inside a slice and 2.5% across the
+top, slices included. The top's drop was computed with the supply fed through
+modelled bumps on a 25 um checkerboard centred on the die, so each rail has a
+bump every 50 um along rows and columns, and each bump feeds the M9 straps of
+its rail under a 16 um pad. The chip's bump plan must be at least that dense
+over the block. With that pattern the worst drop is 1.27% at the top and
+0.19% inside a slice (run R19).
 
 
 Tile sequence
@@ -166,9 +258,10 @@ BIST runs over the ring with the block in bist mode.
 #. Read ``NODE_STATUS`` until bit 0 (core-ready) is 1.
 #. Write ``CONTROL`` = 0x41, which starts every collar and keeps 4 launch
    credits.
-#. Read ``BIST_DONE`` until it reads 0x1FFFF. In simulation all 17 done bits
-   were read about 2,690 ``clk`` cycles after the start write, about 3.4 us at
-   800 MHz (run R06).
+#. Read ``BIST_DONE`` until it reads 0x1FFFF. In the testbench's bist test
+   (seed 6) all 17 done bits were read 2,695 ``clk`` cycles after the start
+   write, ring accesses included, about 3.4 us at 800 MHz (run R19, as the
+   hand-off map records it).
 #. Read ``BIST_FAIL``. Zero means every macro passed. Bits 4i to 4i+3 name the
    colour stores and scoreboards of slice i and bit 16 the descriptor memory.
 #. Assert ``rst_n``, wait at least four ``clk`` cycles, set ``mbist_mode`` low
@@ -192,8 +285,125 @@ bit 144 to the ring node. Both clocks run at 100 MHz during shift.
 ``scan_mode`` is held high for the whole scan test. It bypasses both reset
 synchronizers, so ``rst_n`` and ``ring_rst_n`` act directly, and they should be
 held high during shift. ``scan_en`` is high during shift and opens every clock
-gate. ``mbist_mode`` stays low. The chains and their order are written by the
-flow into the scan map that is handed off with the block.
+gate. ``mbist_mode`` stays low. The chains and their order are listed in the
+scan and BIST map described below.
+
+
+Scan chains and BIST
+--------------------
+
+The scan and BIST map is handed off with the other views. ``make
+handoff-map`` traces it in the routed netlists of both levels and writes it
+to ``build/views/map/``. One table lists every chain with its scan bit, level,
+instance, clock and length. A second gives the flops of each chain in shift
+order by their hierarchical names, and a third gives every macro with its
+status bit. The map is never kept by hand. A chain or macro that the trace
+can't follow stops the build.
+
+The block has 145 chains holding 40,502 flops. Every slice carries the same 24
+chains, because the four slices are copies of one routed netlist. Chain j of
+slice i has bit 24i + j of ``scan_in`` and ``scan_out`` at the top, where it
+leaves and enters the slice on the slice's own ``scan_in[j]`` and
+``scan_out[j]``. No chain inverts between its input and its output.
+
+.. list-table:: Scan chains by level
+   :header-rows: 1
+
+   * - Level
+     - Instance
+     - Scan bits
+     - Clock
+     - Chains
+     - Flops a chain
+     - Flops
+   * - ``tdu_slice``
+     - ``u_slice0``
+     - 0 to 23
+     - ``clk``
+     - 24
+     - 278 to 279
+     - 6,678
+   * - ``tdu_slice``
+     - ``u_slice1``
+     - 24 to 47
+     - ``clk``
+     - 24
+     - 278 to 279
+     - 6,678
+   * - ``tdu_slice``
+     - ``u_slice2``
+     - 48 to 71
+     - ``clk``
+     - 24
+     - 278 to 279
+     - 6,678
+   * - ``tdu_slice``
+     - ``u_slice3``
+     - 72 to 95
+     - ``clk``
+     - 24
+     - 278 to 279
+     - 6,678
+   * - ``tdu_top``
+     - top
+     - 96 to 143
+     - ``clk``
+     - 48
+     - 245 to 334
+     - 13,634
+   * - ``tdu_top``
+     - top
+     - 144
+     - ``ring_clk``
+     - 1
+     - 156
+     - 156
+
+Bit k of ``BIST_DONE`` (0x11) and of ``BIST_FAIL`` (0x12) belongs to one macro.
+The map finds each bit by following the collar's done and fail registers
+through the slice's ``bist_done`` and ``bist_fail`` pins and the top's status
+register to the data of the outgoing ring frame. The traced order is the one
+that the interface gives under BIST status bits. Slice i holds bits 4i to
+4i + 3, so bit 9, for example, is the colour store of attachment 1 in
+``u_slice2``.
+
+.. list-table:: BIST status bits by macro
+   :header-rows: 1
+
+   * - Bit
+     - Macro instance
+     - Macro
+     - Wrapper
+     - Memory
+   * - 4i
+     - ``u_slice<i>/u_colour0.u_macro``
+     - ``fakeram7_64x256``
+     - ``tdu_sram_64x256``
+     - colour store, attachment 0
+   * - 4i + 1
+     - ``u_slice<i>/u_colour1.u_macro``
+     - ``fakeram7_64x256``
+     - ``tdu_sram_64x256``
+     - colour store, attachment 1
+   * - 4i + 2
+     - ``u_slice<i>/u_score0.u_macro``
+     - ``fakeregfile_64x64``
+     - ``tdu_rf_64x64``
+     - scoreboard, attachment 0
+   * - 4i + 3
+     - ``u_slice<i>/u_score1.u_macro``
+     - ``fakeregfile_64x64``
+     - ``tdu_rf_64x64``
+     - scoreboard, attachment 1
+   * - 16
+     - ``u_dispatcher.u_desc_mem.u_macro``
+     - ``fakeram7_128x64``
+     - ``tdu_sram_128x64``
+     - descriptor memory
+
+The map also carries the shift settings from the shift constraints and the
+BIST sequence of section Memory BIST with the run length that the
+testbench's bist test measures on the RTL.
 
 
 Hand-off views
@@ -249,15 +459,63 @@ slow, typical and fast are the kit's SS, TT and FF libraries.
        top's file: read ``tdu_slice_CORNER.spef`` for each copy
        (``read_spef -path u_slice0`` and so on).
    * - SDC
-     - ``sdc/LEVEL_func.sdc``, ``_shift``, ``_bist`` and ``sdc/LEVEL.sdc``
+     - ``sdc/LEVEL_func.sdc``, ``_shift``, ``_bist`` and ``sdc/LEVEL.sdc``;
+       ``sdc/LEVEL_MODE_CORNER_effective.sdc``
      - The constraints of each mode as sign-off reads them. Each mode file
        sources the shared file beside it, which sources sign-off's
-       ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. That file is not
-       copied, so an integrator needs it or an equivalent procedure.
+       ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. The effective files
+       stand alone: each is one mode read on the routed level and its
+       hand-off parasitics at one corner, written back with every port budget
+       tied to the register that ``at_mean_arrival`` chose there. Sign-off
+       chooses that register in its own session on its own extraction, and
+       may name another register near the mean.
 
 As an example of the Liberty views, the clock-to-output arc of
-``rast_req_ready`` at the smallest slew and load is 426, 289 and 212 ps in the
-slice and 547, 383 and 290 ps in the top, at slow, typical and fast.
+``rast_req_ready`` at the smallest slew and load (rising, then falling
+output) is 447 and 418 ps, 300 and 290 ps, and 218 and 215 ps in the slice,
+and 524 and 522 ps, 367 and 366 ps, and 278 ps in the top, at slow, typical
+and fast (run R19).
 
-The BIST and scan map (the bit order of ``BIST_DONE`` and ``BIST_FAIL`` and the
-flops of every chain) goes with these views.
+The scan and BIST map of section Scan chains and BIST goes with these views,
+in ``map/``.
+
+
+Open items
+----------
+
+The block is not signed off. These items stand open at the release (run
+R19), each with what it means for the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Meaning for the integrator
+   * - The top's DRC reports M4.W.3 on the supply bars of the SRAMs inside
+       the slices (624 markers in 177 of 884 windows, and 912 and 798 in two further draws), because the
+       top's check draws those SRAMs as empty cells. The slice's own DRC
+       draws them and passes, and the project's own check finds every
+       marker on a nested SRAM pin.
+     - Chip DRC must run with the memories' own layouts in place of the empty
+       SRAM cells. It then sees the bars with their vias, as the slice's
+       check does.
+   * - DRC ran on sampled windows (the sign-off deck checks a fifth of the
+       windows in each draw).
+     - Chip DRC over the whole block is still needed.
+   * - Global routing of the slice ends 3 tracks over its reserve on 3
+       edges (run R20); the top's ends with none. Detailed routing clears
+       them.
+     - None for the routed views, which have no router violation.
+   * - Registers across a slice boundary are up to 32.4 ps apart at SS and
+       30.3 ps at FF, against the 30 ps target, on the request feedthrough's
+       paths from slices 0 and 1 into the crossbar (run R19).
+     - None for timing: flat timing passes setup and hold on these paths in
+       every mode at SS and FF. A chip that times the block from its views
+       sees the same paths inside the top.
+   * - SRAM timing and power rest on typical-only views, derated by 10%.
+     - Liberty figures, SRAM paths and power are estimates until the
+       memories' own views are used.
+   * - The whole block has about 158,700 placed cells, against the
+       specification's about 105,000.
+     - Area and leakage are those of the hand-off views, not of the
+       specification's estimate.
