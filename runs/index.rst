@@ -2,7 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record beside this table, named by its
-number. A level of ``flat`` is the routed top timed with the four routed
+number. R22's top sign-off had not ended when its record was written, so it
+has a slice row only. A level of ``flat`` is the routed top timed with the four routed
 slices inside it.
 
 .. list-table::
@@ -415,6 +416,17 @@ slices inside it.
      -
      -
      -
+   * - R22
+     - slice
+     - whole sign-off, clean checkout
+     - +23.2
+     -
+     - +5.4
+     - 3
+     - 0
+     - 0
+     - 14,421.8
+     - 28,240
 
 Setup WNS and TNS are at SS in func, and hold WNS is at FF, with these
 exceptions. R01 gives the synthesis estimate, R02 the global placement with an
