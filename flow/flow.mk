@@ -68,7 +68,7 @@ tdu_top_HOOKS_3_3_place_gp := $(FLOW_SCRIPTS)/top_global_place.tcl $(FLOW_SCRIPT
 tdu_top_HOOKS_4_1_cts := $(FLOW_SCRIPTS)/top_cts.tcl $(FLOW_SCRIPTS)/top_post_cts.tcl \
   $(FLOW_SCRIPTS)/top_scan_reorder.tcl
 tdu_top_HOOKS_5_1_grt := $(FLOW_SCRIPTS)/top_grt.tcl $(FLOW_SCRIPTS)/top_post_grt.tcl
-tdu_top_HOOKS_6_report := $(FLOW_SCRIPTS)/top_final_report.tcl
+tdu_top_HOOKS_6_report := $(FLOW_SCRIPTS)/top_final_report.tcl $(FLOW_SCRIPTS)/top_slice_clock_eco.tcl
 
 # config.mk sections read by each stage
 STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
