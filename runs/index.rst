@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this table, named by its
 number. R22's top sign-off had not ended when its record was written, so it
-has a slice row only. R23 is the run of release 1.0. A level of ``flat`` is the routed top timed with the four routed
+has a slice row only. R23 is the run of release 1.0. R24's flat timing rests on the flow's extraction of the top, not on sign-off's. A level of ``flat`` is the routed top timed with the four routed
 slices inside it.
 
 .. list-table::
@@ -453,6 +453,39 @@ slices inside it.
      - flat
      - flat timing (release 1.0)
      - +67.1
+     -
+     - +6.6
+     -
+     -
+     -
+     -
+     -
+   * - R24
+     - top
+     - GDS, slice clock buffers' flavours at the tree step (taken back)
+     -
+     -
+     -
+     - 1
+     - 0
+     -
+     - 83,234
+     -
+   * - R24
+     - top
+     - GDS, slice clock buffers' flavours on the routed top
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - 83,234
+     - 45,757
+   * - R24
+     - flat
+     - flat timing, the top's parasitics from the flow's extraction
+     - +77.1
      -
      - +6.6
      -
