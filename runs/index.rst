@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this table, named by its
 number. R22's top sign-off had not ended when its record was written, so it
-has a slice row only. R23 is the run of release 1.0. R24's flat timing rests on the flow's extraction of the top, not on sign-off's. A level of ``flat`` is the routed top timed with the four routed
+has a slice row only. R23 is the run of release 1.0 and R25 that of release 1.1. R24's flat timing rests on the flow's extraction of the top, not on sign-off's. A level of ``flat`` is the routed top timed with the four routed
 slices inside it.
 
 .. list-table::
@@ -485,6 +485,39 @@ slices inside it.
    * - R24
      - flat
      - flat timing, the top's parasitics from the flow's extraction
+     - +77.1
+     -
+     - +6.6
+     -
+     -
+     -
+     -
+     -
+   * - R25
+     - slice
+     - whole sign-off, clean checkout (release 1.1)
+     - +23.2
+     -
+     - +5.4
+     - 3
+     - 0
+     - 0
+     - 14,421.8
+     - 28,240
+   * - R25
+     - top
+     - whole sign-off, clean checkout (release 1.1)
+     - +74.6
+     -
+     - +12.3
+     - 0
+     - 0
+     - 624
+     - 83,234
+     - 45,757
+   * - R25
+     - flat
+     - flat timing (release 1.1)
      - +77.1
      -
      - +6.6

@@ -23,7 +23,7 @@ tdu_top,exceptions,15
 tdu_top,hold_slack_ns,0.012283
 tdu_top,max_delays_ns,1.25
 tdu_top,period_ns,1.25
-tdu_top,power_mw,145.906
+tdu_top,power_mw,145.914
 tdu_top,setup_slack_ns,0.074648
 tdu_top,synth_cells,32145
 tdu_top,timed_endpoints,101263
