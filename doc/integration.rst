@@ -115,8 +115,9 @@ arrival.
      - 114.8
      - 19.3
 
-In place, the slices' registers reach 398.3 to 401.7 ps at SS against 392.6 ps
-for the top's (flat timing, run R23); the slice's own figure counts from a
+In place, the slices' registers reach 388.4 to 391.7 ps at SS against 392.6 ps
+for the top's (flat timing, run R25; 398.3 to 401.7 ps in release 1.0, run
+R23, before the slice clock buffers took their SLVT flavour); the slice's own figure counts from a
 clock port driven through the constraints' driving cell and overstates its
 insertion in place by about 21 ps (run R21).
 
@@ -483,8 +484,8 @@ in ``map/``.
 Open items
 ----------
 
-The block is not signed off. These items stand open at release 1.0 (run
-R23, commit ``1142963``), each with what it means for the chip.
+The block is not signed off. These items stand open at release 1.1 (run
+R25, commit ``08991e0``), each with what it means for the chip.
 
 .. list-table::
    :header-rows: 1
@@ -506,12 +507,6 @@ R23, commit ``1142963``), each with what it means for the chip.
        edges (run R20); the top's ends with none. Detailed routing clears
        them.
      - None for the routed views, which have no router violation.
-   * - Registers across a slice boundary are up to 32.4 ps apart at SS and
-       30.3 ps at FF, against the 30 ps target, on the request feedthrough's
-       paths from slices 0 and 1 into the crossbar (run R23).
-     - None for timing: flat timing passes setup and hold on these paths in
-       every mode at SS and FF. A chip that times the block from its views
-       sees the same paths inside the top.
    * - SRAM timing and power rest on typical-only views, derated by 10%.
      - Liberty figures, SRAM paths and power are estimates until the
        memories' own views are used.

@@ -978,6 +978,16 @@ timing measured them in place; the routed slice's own clock report gives
 216.8 ps to its port registers, and a top built on that figure left the
 slices' registers 20 to 27 ps ahead of its own (run R21).
 
+The RVT sizes step too coarsely for that: the strongest left the slices'
+registers 8 to 10 ps behind the top's, no buffer left them 12 to 15 ps
+ahead, and the widest gap was 32.4 ps at SS and 30.3 ps at FF (run R23).
+The final stage of the routed top therefore gives each of these buffers the
+RVT, LVT or SLVT flavour of its size that brings the slice's registers
+nearest, by the same measure; the flavours share one footprint, so no cell
+moves and no wire changes. All four take SLVT, within 1.3 ps of the top's
+mean, and the widest gap is then 22.5 ps at SS and 27.4 ps at FF (run
+R25).
+
 All slice outputs come from flops and all slice inputs end at flops, and the top
 drives and captures them from flops, so each side of a slice port owns about
 half of the 1,210 ps left after uncertainty. Every receiver on a slice boundary

@@ -108,7 +108,9 @@ sides of the boundary see the same mean arrival. The measured insertion and the
 gaps across the boundaries are given in the specification, section Clock tree.
 When the top sizes the buffer in front of each slice clock pin, it takes the
 slice's registers to lie 195 ps after the pin (``SLICE_CLOCK_INSERTION_PS`` in
-the top's flow settings). The slice budgets count from the slice's own mean
+the top's flow settings), and the routed top's final stage gives that buffer
+the threshold-voltage flavour of its size that comes nearest by the same
+measure. The slice budgets count from the slice's own mean
 register arrival, so the insertion delay itself does not enter them.
 
 With a period of 1250 ps, 40 ps of setup uncertainty (counted once, at the
