@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this table, named by its
 number. R22's top sign-off had not ended when its record was written, so it
-has a slice row only. R23 is the run of release 1.0 and R25 that of release 1.1. R24's flat timing rests on the flow's extraction of the top, not on sign-off's. A level of ``flat`` is the routed top timed with the four routed
+has a slice row only. R23 is the run of release 1.0 and R25 that of release 1.1. R26 built no release layout: its rows give the ranges over its variants. R24's flat timing rests on the flow's extraction of the top, not on sign-off's. A level of ``flat`` is the routed top timed with the four routed
 slices inside it.
 
 .. list-table::
@@ -526,11 +526,34 @@ slices inside it.
      -
      -
      -
+   * - R26
+     - slice
+     - global route, fourteen variants of pins, macros, density and routing
+       rounds (none kept)
+     - +6.3 to +37.2
+     -
+     -
+     - 1 to 33
+     -
+     -
+     - 14,421.8
+     -
+   * - R26
+     - top
+     - global route with the slices of two of those variants (none kept)
+     - +21.8, +29.8
+     -
+     -
+     - 4, 6
+     -
+     -
+     - 83,234
+     -
 
 Setup WNS and TNS are at SS in func, and hold WNS is at FF, with these
 exceptions. R01 gives the synthesis estimate, R02 the global placement with an
 ideal clock, R10 the router's own final report (which also lists no hold
-violation), and R13 the timing at global route after repair. The top's figures
+violation), and R13 the timing at global route after repair, as do R26's slice and top rows. The top's figures
 in R04 rest on the slice's abstract views and are estimates, and its placed
 cells are counted at legalized placement, before the tree.
 

@@ -181,3 +181,8 @@ plan: the request feedthrough's outputs would have to leave the slice above
 or below the scoreboard, which changes the slice's pins, the top's wiring to
 them and the documented pin map. That was not tried here, and
 ``grt_overflow`` stays open.
+
+Run R26 later tried that pin plan in six forms, with the scoreboard in
+place or moved, and found it no cure: 1 to 33 edges, never none, and the
+overflow follows the channel in front of the colour stores
+(``runs/r26_overflow_variants.rst``).
