@@ -12,6 +12,16 @@ top's. None reached zero at the slice, and the top, which reaches zero with
 the released slice, overflowed with both slices that were carried up to it.
 No layout or script of the release changed; ``grt_overflow`` stays open.
 
+R20 had tried six floorplan variants and more routing rounds. Two variants
+here repeat R20's and came out as they did, which shows the flow repeating
+itself: V01 is R20's second variant (33 edges both times), and V09's first
+route stops in round 8 whatever its round limit, as R20 found (6 edges
+here; R20 read 8 on R18's database).
+The others are new: bands of their own for the request outputs (V02, V03,
+V05, V06), interleaving them (V04), partial density limits in the channel
+(V10 to V12, V14), no port buffers (V13, V14) and a full route after the
+repairs (V09), and two of them were carried up to the top.
+
 How it ran
 ----------
 
