@@ -528,8 +528,8 @@ slices inside it.
      -
    * - R26
      - slice
-     - global route, fourteen variants of pins, macros, density and routing
-       rounds (none kept)
+     - global route, seventeen variants of pins, macros, density and
+       routing rounds (none kept)
      - +6.3 to +37.2
      -
      -
@@ -540,11 +540,11 @@ slices inside it.
      -
    * - R26
      - top
-     - global route with the slices of two of those variants (none kept)
-     - +21.8, +29.8
+     - global route with the slices of three of those variants (none kept)
+     - +4.4 to +29.8
      -
      -
-     - 4, 6
+     - 1 to 6
      -
      -
      - 83,234

@@ -1,4 +1,4 @@
-R26 The slice's global-route overflow: the pin plan and fourteen variants
+R26 The slice's global-route overflow: the pin plan and seventeen variants
 ==========================================================================
 
 R24 read the slice's global-route overflow (``grt_overflow`` in
@@ -7,9 +7,10 @@ global route) as a matter of the pin plan: the request feedthrough's 295
 outputs leave the slice on the spine edge at y 11.2 to 36.2 um, level with
 the lower scoreboard, over which only M6 carries horizontal wires. This run
 tried that change and the other causes that the congestion reports pointed
-to, each judged at the slice's global route, and two of them also at the
+to, each judged at the slice's global route, and three of them also at the
 top's. None reached zero at the slice, and the top, which reaches zero with
-the released slice, overflowed with both slices that were carried up to it.
+the released slice, overflowed with each of the three slices that were carried
+up to it.
 No layout or script of the release changed; ``grt_overflow`` stays open.
 
 R20 had tried six floorplan variants and more routing rounds. Two variants
@@ -20,7 +21,7 @@ here; R20 read 8 on R18's database).
 The others are new: bands of their own for the request outputs (V02, V03,
 V05, V06), interleaving them (V04), partial density limits in the channel
 (V10 to V12, V14), no port buffers (V13, V14) and a full route after the
-repairs (V09), and two of them were carried up to the top.
+repairs (V09), and three of them were carried up to the top.
 
 How it ran
 ----------
@@ -31,8 +32,8 @@ as they are), built in a worktree of its own with its own build folder
 under ``/var/cache``, by ``make slice-grt THREADS=4`` from synthesis on
 (two or three runs side by side on the 15 cores). V09 alone started from a
 copy of R25's clock-tree database and redid the global-route stage only.
-V03 and V10 were carried on by ``make top-grt THREADS=3`` (V03) and
-``THREADS=4`` (V10), which rebuilt the slice to GDS, wrote its abstract and
+V03, V10 and V15 were carried on by ``make top-grt THREADS=3`` (V03) and
+``THREADS=4`` (V10, V15), which rebuilt the slice to GDS, wrote its abstract and
 built the top to its global route. Figures are the router's own: the count
 of its last report ("gcell edges exceed the adjusted capacity") after the
 stage's last route, the tightest area that it names, the share of the die
@@ -46,6 +47,8 @@ capacity 5) and two at the mouth of the gap between the colour stores
 
 Variants and results
 --------------------
+
+V15 to V17 ran after the others, with 3 or 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +163,28 @@ Variants and results
        114%
      - 3.6%
      - +17.9
+   * - V15
+     - R25 with both scoreboards 10 um further east (x 68.31 to 76.67), the
+       channel 34 um wide instead of 24
+     - 2
+     - in front of the upper store (38.2, 86.6 and 44.5, 85.5, vertical);
+       (42.2, 84.4) 114%
+     - 3.4%
+     - +33.8
+   * - V16
+     - V15 with the gap between the stores kept free of cells (a partial
+       blockage of 1% density, taken off before detailed placement)
+     - 8
+     - (42.2, 47.9) 114%
+     - 4.7%
+     - +9.1
+   * - V17
+     - V15 with V10's density limit at the gap's mouth
+     - 3
+     - in front of the lower store's corner (34.8, 45.0) and the upper
+       store (36.5, 82.7 to 83.8), vertical; (36.5, 67.3) 115%
+     - 3.4%
+     - +12.1
 
 Carried to the top:
 
@@ -183,11 +208,16 @@ Carried to the top:
      - the spine's west edge at the midline (124.3 to 130.0, 127.7 to
        129.4, vertical) and (163.0, 205.2)
      - +29.8, +16.3
+   * - V15
+     - 1
+     - the spine's west edge at the midline (124.3, 128.8, vertical)
+     - +4.4, +10.4
 
-V10 keeps every slice pin where it was; the top saw only the slice's new
+V10 and V15 keep every slice pin where it was; the top saw only the slice's new
 timing views, and its repairs and global route came out otherwise. In V10's
 top the stage's last full route stopped in round 21 of 100 with 4 edges and
-its final report read 6.
+its final report read 6. With V15 the top's setup slack at global route
+fell from +38.1 to +4.4 ps.
 
 What the variants show
 ----------------------
@@ -197,9 +227,10 @@ What the variants show
   edges, and interleaving them with the compute pins (V04) 3; the pin plan
   that gave 1 edge (V03) also moved the scoreboard to the foot of the core,
   and the top then overflowed on 4.
-- In every variant and in R25, 3.6% to 4.3% of the die lies above 100% and
-  the tightest area stands at 112% to 117%, nearly always in the channel in
-  front of the upper colour store (x 41 to 44.5, y 80 to 88 um). The edges
+- In every variant and in R25, 3.4% to 4.7% of the die lies above 100% and
+  the tightest area stands at 112% to 117%: in 11 of the 18 layouts in the
+  channel in front of the upper colour store (x 41 to 44.5, y 80 to 88 um),
+  in the others at the gap's mouth or by the lower scoreboard. The edges
   over the reserve are the few of those areas that end one track over, and
   they move between the lower scoreboard's M6 band, the gap's mouth and the
   columns in front of the stores' pins with any change.
@@ -209,6 +240,17 @@ What the variants show
   and 226 among the flattened logic cells alone (counted from
   ``route.guide`` and the stage's database). Both stores' data and the
   response feedthrough meet there.
+- The vertical edges in front of the stores lie where each store's write
+  data pins begin: the upper store's 256 ``wd_in`` pins stand at y 84 to
+  100 um and its read data at 104 to 119 um, the lower store's ``wd_in`` at
+  y 20 to 36 um (pin positions read from the stage's database). The write
+  data arrive from the colour path by the gap and run along the pin edge,
+  all of them past the first pins; V05, V06, V08, V10, V13 to V15 and V17
+  have edges at y 82 to 88 um there, and V04, V08, V11, V12 and V17 at the
+  lower store's corresponding end.
+- A channel 10 um wider (V15) gave the fewest cells above 100% (3.4%) but
+  still 2 edges, and moved the top's setup slack at global route from
+  +38.1 to +4.4 ps; keeping the gap free of cells (V16) made it worse.
 - The router's rounds are not what leaves the overflow: given 100 rounds
   (V09) the first route still stops in round 8 with 6 edges, as with 30, and
   a full route after the repairs stops in round 9 with 4.
@@ -221,4 +263,30 @@ outer edge and the spine edge. Zero overflow at the slice needs less demand
 there, from a different placement of the stores, the colour path or the
 feedthrough, and the top, at zero with the released slice, needs headroom
 at its spine's midline and west edge as well, since every slice change
-tried here left it 4 or 6 edges over. Neither was done in this run.
+tried here left it 1 to 6 edges over. Neither was done in this run.
+
+Two further DRC draws of the released slice
+-------------------------------------------
+
+The released slice's DRC had run on one draw of 36 of its 156 windows (R18
+to R25, the same layout). Two more draws ran on R25's routed slice, in R25's
+clone at ``08991e0`` with its build folder, side by side with the variants
+above::
+
+    signoff run signoff/tdu_slice.toml -j 4 --only drc --seed 2 --out DIR2
+    signoff run signoff/tdu_slice.toml -j 4 --only drc --seed 3 --out DIR3
+
+Both passed. Excerpts of their summaries:
+
+.. code-block:: text
+
+   seed 2: PASS  drc          3 of 3 items passed, 534 s
+           note: the deck ran on 36 of the die's 156 windows; --seed draws others
+           note: 18148 markers lie in 8 rules that stock blocks break too, and are not judged
+   seed 3: PASS  drc          3 of 3 items passed, 479 s
+           note: the deck ran on 36 of the die's 156 windows; --seed draws others
+           note: 18389 markers lie in 8 rules that stock blocks break too, and are not judged
+
+Each run's verdict line reads ``SIGNOFF PARTIAL tdu_slice (not signed
+off)``, as for any run limited by ``--only``. How far the three draws'
+windows overlap was not read, so they cover at most 108 of the 156 windows.
