@@ -243,11 +243,16 @@ What the variants show
 - The vertical edges in front of the stores lie where each store's write
   data pins begin: the upper store's 256 ``wd_in`` pins stand at y 84 to
   100 um and its read data at 104 to 119 um, the lower store's ``wd_in`` at
-  y 20 to 36 um (pin positions read from the stage's database). The write
-  data arrive from the colour path by the gap and run along the pin edge,
-  all of them past the first pins; V05, V06, V08, V10, V13 to V15 and V17
-  have edges at y 82 to 88 um there, and V04, V08, V11, V12 and V17 at the
-  lower store's corresponding end.
+  y 20 to 36 um (pin positions read from the stage's database). In R25 the
+  store-select muxes that take both stores' read data stand at the gap's
+  mouth (for instance the cell taking bit 0 of both at 35.9, 59.7 um), and
+  so do the write-data drivers of the upper store (bit 0 at 36.6, 65.9 um);
+  each store's 256 read data thus run from its far end to the mouth and its
+  256 write data back from the mouth to its pins, along the same column in
+  front of the pin edge, all of them past the first write-data pins. V05,
+  V06, V08 to V10, V13 to V15 and V17 have edges at y 77 to 88 um there,
+  and V04, V08, V11 and V12 at y 33 to 39 um, the lower store's
+  corresponding end.
 - A channel 10 um wider (V15) gave the fewest cells above 100% (3.4%) but
   still 2 edges, and moved the top's setup slack at global route from
   +38.1 to +4.4 ps; keeping the gap free of cells (V16) made it worse.
