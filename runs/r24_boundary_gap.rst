@@ -1,5 +1,5 @@
 R24 The boundary clock gap closed by the slice clock buffers' flavour; the slice's overflow read again
-=====================================================================================================
+======================================================================================================
 
 Two open items of the release layout (R23) were read again: registers across
 a slice boundary up to 32.4 ps apart at SS against the 30 ps target

@@ -1,5 +1,5 @@
-R26 The slice's global-route overflow: the pin plan and seventeen variants
-==========================================================================
+R26 The slice's global-route overflow: the pin plan and seventeen variants; further DRC draws
+=============================================================================================
 
 R24 read the slice's global-route overflow (``grt_overflow`` in
 ``signoff/pending``: 3 edges one track over the reserve after release 1.1's
@@ -295,3 +295,52 @@ Both passed. Excerpts of their summaries:
 Each run's verdict line reads ``SIGNOFF PARTIAL tdu_slice (not signed
 off)``, as for any run limited by ``--only``. How far the three draws'
 windows overlap was not read, so they cover at most 108 of the 156 windows.
+
+Two further DRC draws of the released top
+-----------------------------------------
+
+The top had run on three draws of 177 of its 884 windows (seed 1 in R25,
+seeds 2 and 3 on R18's top, whose DEF differs from R25's in the four slice
+clock buffers' masters alone). Two more draws ran on R25's routed top, the
+same way, side by side, 4 threads each::
+
+    signoff run signoff/tdu_top.toml -j 4 --only drc --seed 4 --out DIR4
+    signoff run signoff/tdu_top.toml -j 4 --only drc --seed 5 --out DIR5
+
+Each took about 63 minutes and left ``drc`` open on M4.W.3 alone, the
+``tool:`` row. ``scripts/check_nested_pins.py``, run with the arguments of
+``make check-nested-pins`` on each draw's markers against R25's judged top
+and slice, put every marker on a pin of an SRAM inside a slice:
+
+.. list-table:: Further DRC draws of the top
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - M4.W.3 markers
+     - On nested SRAM pins
+     - Other rules judged
+     - Markers of stock-block rules, not judged
+   * - seed 4
+     - 177 of 884
+     - 1,078
+     - 1,078 (NESTED PINS PASS)
+     - none failing
+     - 211,091 in 11 rules
+   * - seed 5
+     - 177 of 884
+     - 664
+     - 664 (NESTED PINS PASS)
+     - none failing
+     - 204,929 in 11 rules
+
+Excerpt of seed 4's summary:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 3755 s
+           fail rule/M4.W.3: 1078 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+           note: the deck ran on 177 of the die's 884 windows; --seed draws others
+
+The five draws cover at most 885 window draws of the 884 windows; how far
+they overlap was not read, so some windows may still be unchecked.
