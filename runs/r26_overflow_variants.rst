@@ -342,5 +342,5 @@ Excerpt of seed 4's summary:
            fail rule/M4.W.3: 1078 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
            note: the deck ran on 177 of the die's 884 windows; --seed draws others
 
-The five draws cover at most 885 window draws of the 884 windows; how far
-they overlap was not read, so some windows may still be unchecked.
+The five draws together ran 885 windows over the 884; how far they overlap
+was not read, so some windows may still be unchecked.
