@@ -20,8 +20,9 @@ route stops in round 8 whatever its round limit, as R20 found (6 edges
 here; R20 read 8 on R18's database).
 The others are new: bands of their own for the request outputs (V02, V03,
 V05, V06), interleaving them (V04), partial density limits in the channel
-(V10 to V12, V14), no port buffers (V13, V14) and a full route after the
-repairs (V09), and three of them were carried up to the top.
+(V10 to V12, V14, V17), no port buffers (V13, V14), a full route after the
+repairs (V09), a channel 10 um wider (V15 to V17) and the gap kept free of
+cells (V16), and three of them were carried up to the top.
 
 How it ran
 ----------
@@ -35,8 +36,8 @@ copy of R25's clock-tree database and redid the global-route stage only.
 V03, V10 and V15 were carried on by ``make top-grt THREADS=3`` (V03) and
 ``THREADS=4`` (V10, V15), which rebuilt the slice to GDS, wrote its abstract and
 built the top to its global route. Figures are the router's own: the count
-of its last report ("gcell edges exceed the adjusted capacity") after the
-stage's last route, the tightest area that it names, the share of the die
+of edges over the adjusted capacity in its report after the stage's last
+route, the tightest area that it names, the share of the die
 above 100%, and the clock slack that the stage reports at SS.
 
 The released slice (R25) for comparison: 3 edges, tightest area (41.0,
