@@ -1,12 +1,17 @@
-# Macro placement. The colour stores stand against the outer edge, one in
-# each corner, turned so their pins face the core: MY at the bottom and R180
-# at the top, so the two are mirror images and each one's 256 read data pins
-# lie at the slice's end, away from the gap between them. Left at its foot,
-# the upper store's read data all turned down past its corner into the gap,
-# more wires than global routing had tracks for there. The scoreboards stand
-# beside them, pins facing west, so the check logic sits in the channel
-# between the two pin edges. The channel holds the halos and the hold-buffer
-# depth in front of both pin edges.
+# Macro placement. The colour stores stand against the outer edge, turned so
+# their pins face the core, and meet at the core's mid-height with only their
+# halos between them: R180 below and MY above, so the two are mirror images
+# and each one's 256 read data pins lie next to the other's. The compute
+# response takes bit i of one store or the other, so the read data mux of
+# each bit stands between two pins at most 25 um apart, level with the
+# compute pins at mid-height on the spine edge. With a store in each corner
+# and the read data at the slice's ends, those two pins stood about 100 um
+# apart and every read data wire ran along the pin edges to the gap between
+# the stores, where global routing kept 1 to 33 edges over its reserve in
+# every variant tried (runs R20 and R26). The scoreboards stand at the foot
+# and the head of the core, pins facing west, so the check logic sits in the
+# channel between the pin edges. The channel holds the halos and the
+# hold-buffer depth in front of both pin edges.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -96,40 +101,44 @@ set halo $::env(MACRO_ROWS_HALO_X)
 set hold_depth $::env(HOLD_BUFFER_DEPTH)
 set channel [expr {2 * ($halo + $hold_depth)}]
 
-# colour stores, attachment 0 low and attachment 1 high
+# colour stores, attachment 0 low and attachment 1 high, meeting at the
+# core's mid-height with only their halos between them
 set colour_master [[$block findInst [lindex $colour_stores 0]] getMaster]
 set colour_width [ord::dbu_to_microns [$colour_master getWidth]]
 set colour_height [ord::dbu_to_microns [$colour_master getHeight]]
 set colour_x [on_grid $core_left $core_left $site_width]
-set colour_orientations {MY R180}
+set colour_orientations {R180 MY}
+set core_middle [expr {($core_bottom + $core_top) / 2.0}]
 set colour_y [list \
-  [on_pin_grid $core_bottom $core_bottom $row_height [pin_phase $colour_master MY] up] \
-  [on_pin_grid [expr {$core_top - $colour_height}] $core_bottom $row_height [pin_phase $colour_master R180] down]]
+  [on_pin_grid [expr {$core_middle - $halo - $colour_height}] $core_bottom $row_height [pin_phase $colour_master R180] down] \
+  [on_pin_grid [expr {$core_middle + $halo}] $core_bottom $row_height [pin_phase $colour_master MY] up]]
 foreach name $colour_stores y $colour_y orientation $colour_orientations {
   place_macro -macro_name $name -location [list $colour_x $y] -orientation $orientation -exact
 }
 
-# Scoreboards. The lower one is centred on its colour store. The upper one
-# stands against the top edge of the core: centred, it was level with the
-# feedthrough response pins of the spine edge (y 80 to 99 um), and those
-# 273 wires had only M6 to cross it, more than M6 holds there. At the top it
-# is level with the raster pins instead, whose first cells stand east of it.
+# Scoreboards, against the foot and the head of the core. Over a scoreboard
+# only M6 runs across, and the request feedthrough leaves the spine edge at
+# y 11 to 36 um: a scoreboard centred on that band (as the lower one was) had
+# its M6 a track over the reserve there, and at the foot of the core the band
+# clears its top. The upper one stands against the head of the core for the
+# same reason: centred, it was level with the feedthrough response pins of
+# the spine edge (y 80 to 99 um), whose 273 wires had only M6 to cross it.
 set score_master [[$block findInst [lindex $scoreboards 0]] getMaster]
 set score_height [ord::dbu_to_microns [$score_master getHeight]]
 set score_x [on_grid [expr {$colour_x + $colour_width + $channel}] $core_left $site_width]
 set score_y [list \
-  [expr {[lindex $colour_y 0] + $colour_height / 2.0 - $score_height / 2.0}] \
+  $core_bottom \
   [expr {$core_top - $score_height}]]
-foreach name $scoreboards y $score_y {
-  set y [on_pin_grid $y $core_bottom $row_height [pin_phase $score_master R0] down]
+foreach name $scoreboards y $score_y direction {up down} {
+  set y [on_pin_grid $y $core_bottom $row_height [pin_phase $score_master R0] $direction]
   place_macro -macro_name $name -location [list $score_x $y] -orientation R0 -exact
 }
 
-# Soft blockage in front of the colour stores' pin edges. Each store's read
-# and write data run along its pin edge, between the pins at the store's far
-# end and the colour path in the gap between the stores, and global placement
-# packed the collar muxes and the merge cells into the same column. Hold
-# buffers and repairs may still be legalized in the strip.
+# Soft blockage in front of the colour stores' pin edges. Each store's data
+# run along its pin edge, between its read data pins and its write data pins
+# 19.5 um further out, and global placement packed the collar muxes and the
+# merge cells into the same column. Hold buffers and repairs may still be
+# legalized in the strip.
 set strip_width $::env(SLICE_PIN_EDGE_STRIP)
 foreach name $colour_stores {
   set box [[$block findInst $name] getBBox]

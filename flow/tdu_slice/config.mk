@@ -64,6 +64,9 @@ export HOLD_SLACK_MARGIN = 5
 
 # grt
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/slice_grt.tcl
+# A full route after the stage's repairs, whose incremental routes left a
+# track over the reserve
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/slice_post_grt.tcl
 
 # route
 # The route stage drops HOLD_SLACK_MARGIN, so the routed hold repair gets
