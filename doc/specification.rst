@@ -758,15 +758,27 @@ compute response queue (1,099) and the two input skid buffers (about 570 each),
 as run R01 shows.
 
 Inside the slice the two colour stores stand along the outer edge with their pin
-edges turned inward, and the scoreboards stand next to the check logic. The
-lower scoreboard is centred on its colour store. The upper one stands against
-the top of the core, clear of the rows of the spine edge's feedthrough
-response pins, whose wires could cross a scoreboard on M6 alone (run R16).
+edges turned inward, and meet at the core's mid-height with only their halos
+between them: the lower one turned R180 and the upper one MY, so that each one's
+256 read data pins lie next to the other's. The compute response takes bit i of
+one store or the other, so the read data mux of each bit stands between two pins
+6 to 31 um apart, level with the compute pins at mid-height on the spine
+edge. Each store's write data pins lie 19.5 um further out than its read data
+pins. The scoreboards stand next to the check logic, against the foot and the
+head of the core, where the M6 over them, the only layer that crosses a
+scoreboard, is clear of the rows of the spine edge's feedthrough pins (request
+outputs at y 11 to 36 um, response inputs at y 80 to 99 um; runs R16 and R27).
 About 10 um of cells lie in front of every macro pin edge for the hold buffers
 that the kit's SRAMs need, and a soft placement blockage 4 um wide in front of
-each colour store's pin edge keeps that column clear for the stores' data
-wires, which run along it to the colour path in the gap between the stores. The macros block M1 to M4, so the feedthrough pins on the
-outer edge use M6, which passes over them.
+each colour store's pin edge keeps that column clear for the stores' data wires.
+The macros block M1 to M4, so the feedthrough pins on the outer edge use M6,
+which passes over them.
+
+Until run R26 the stores stood one in each corner with their read data pins at
+the slice's ends, about 100 um apart, and every read data wire ran along the pin
+edges to the colour path in the gap between the stores. Global routing then kept
+1 to 33 edges over its reserve in every variant tried (runs R20, R26); with the
+stores at mid-height its first route ends with none (run R27).
 
 .. list-table:: Slice pins
    :header-rows: 1
@@ -986,7 +998,9 @@ RVT, LVT or SLVT flavour of its size that brings the slice's registers
 nearest, by the same measure; the flavours share one footprint, so no cell
 moves and no wire changes. All four take SLVT, within 1.3 ps of the top's
 mean, and the widest gap is then 22.5 ps at SS and 27.4 ps at FF (run
-R25).
+R25). With release 1.2's slice floorplan, whose own insertion differs, the
+top's tree puts no buffer in front of ``u_slice0``'s clock pin, the
+buffers take SLVT on ``u_slice1`` and LVT on the south slices, and the widest gap is 27.7 ps at SS and 22.7 ps at FF (run R27).
 
 All slice outputs come from flops and all slice inputs end at flops, and the top
 drives and captures them from flops, so each side of a slice port owns about

@@ -3,7 +3,7 @@
 # halos between them: R180 below and MY above, so the two are mirror images
 # and each one's 256 read data pins lie next to the other's. The compute
 # response takes bit i of one store or the other, so the read data mux of
-# each bit stands between two pins at most 25 um apart, level with the
+# each bit stands between two pins 6 to 31 um apart, level with the
 # compute pins at mid-height on the spine edge. With a store in each corner
 # and the read data at the slice's ends, those two pins stood about 100 um
 # apart and every read data wire ran along the pin edges to the gap between
