@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this table, named by its
 number. R22's top sign-off had not ended when its record was written, so it
-has a slice row only. R23 is the run of release 1.0 and R25 that of release 1.1. R26 built no release layout: its rows give the ranges over its variants. R24's flat timing rests on the flow's extraction of the top, not on sign-off's. A level of ``flat`` is the routed top timed with the four routed
+has a slice row only. R23 is the run of release 1.0, R25 that of release 1.1 and R27 that of release 1.2. R26 built no release layout: its rows give the ranges over its variants, as R27's variant row does. R24's flat timing rests on the flow's extraction of the top, not on sign-off's. A level of ``flat`` is the routed top timed with the four routed
 slices inside it.
 
 .. list-table::
@@ -549,11 +549,67 @@ slices inside it.
      -
      - 83,234
      -
+   * - R27
+     - slice
+     - global route, six variants of the colour stores' and scoreboards'
+       places, density limits and a full route after the repairs (V06 kept)
+     - +2.8 to +16.3
+     -
+     -
+     - 0 to 1
+     -
+     -
+     - 14,421.8
+     -
+   * - R27
+     - top
+     - global route with the slice of variant V01 (not kept)
+     - +61.1
+     -
+     - +15.0
+     - 0
+     -
+     -
+     - 83,234
+     -
+   * - R27
+     - slice
+     - whole sign-off, clean checkout (release 1.2)
+     - +18.9
+     -
+     - +9.9
+     - 0
+     - 0
+     - 0
+     - 14,421.8
+     - 29,344
+   * - R27
+     - top
+     - whole sign-off, clean checkout (release 1.2)
+     - +69.4
+     -
+     - +12.6
+     - 0
+     - 0
+     - 402
+     - 83,234
+     - 45,722
+   * - R27
+     - flat
+     - flat timing (release 1.2)
+     - +77.3
+     -
+     - +11.3
+     -
+     -
+     -
+     -
+     -
 
 Setup WNS and TNS are at SS in func, and hold WNS is at FF, with these
 exceptions. R01 gives the synthesis estimate, R02 the global placement with an
 ideal clock, R10 the router's own final report (which also lists no hold
-violation), and R13 the timing at global route after repair, as do R26's slice and top rows. The top's figures
+violation), and R13 the timing at global route after repair, as do R26's slice and top rows and R27's variant row. The top's figures
 in R04 rest on the slice's abstract views and are estimates, and its placed
 cells are counted at legalized placement, before the tree.
 
