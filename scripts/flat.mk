@@ -158,6 +158,9 @@ flat-timing-estimate: $(FLAT_ESTIMATE_OUT)/tdu_top.spef
 # - a missing parasitics file must stop the session before any timing.
 # - a slice layout newer than the slice's sign-off run must stop make
 #   before any session.
+# - u_slice1 gets a copy of the slice parasitics in which the wire of its
+#   clk input has ten thousand times its resistance, so its registers are
+#   clocked late. The boundary clock gap must fail the session.
 FLAT_CASE_OUT := $(FLAT_OUT)/case
 FLAT_CASE_CORNER := SS
 FLAT_CASE_SPEF := $(FLAT_SLICE_PARASITICS)/$(FLAT_CASE_CORNER).spef
@@ -168,18 +171,23 @@ FLAT_CASE_PAIRS := u_slice0=$(FLAT_CASE_SPEF) u_slice1=$(FLAT_CASE_OUT)/parasiti
 FLAT_MISSING_PAIRS := $(foreach slice,$(FLAT_SLICES),$(slice)=$(FLAT_CASE_OUT)/missing/none.spef)
 FLAT_STOCK_LIBERTY := $(subst $(FLAT_OUT)/liberty/,$(ASAP7_LIB_DIR)/,$(call flat_liberty,$(FLAT_CASE_CORNER)))
 
-.PHONY: flat-case-parasitics flat-case-clock-gate flat-case-missing flat-case-stale
-flat-timing-case: flat-case-parasitics flat-case-clock-gate flat-case-missing flat-case-stale
+# Scales the resistance of one net of a SPEF, found by its name
+export FLAT_SCALE_AWK := \
+  $$1 ~ /^\*[0-9]+$$/ && $$2 == name { net = $$1 } \
+  $$1 == "*D_NET" { inside = ($$2 == net || $$2 == name) } \
+  $$1 == "*RES" { res = inside; print; next } \
+  $$1 == "*END" { res = 0 } \
+  res && NF >= 4 { $$4 = $$4 * factor; scaled++ } \
+  { print } \
+  END { if (!scaled) exit 1 }
+
+.PHONY: flat-case-parasitics flat-case-clock-gate flat-case-missing flat-case-stale flat-case-gap
+flat-timing-case: flat-case-parasitics flat-case-clock-gate flat-case-missing flat-case-stale flat-case-gap
 
 flat-case-parasitics: $(call flat_liberty,$(FLAT_CASE_CORNER))
 	rm -rf $(FLAT_CASE_OUT)/parasitics && mkdir -p $(FLAT_CASE_OUT)/parasitics/resistance $(FLAT_CASE_OUT)/parasitics/dropped
-	awk '$$1 ~ /^\*[0-9]+$$/ && $$2 == "cmp_rsp_valid" { net = $$1 } \
-	  $$1 == "*D_NET" { inside = ($$2 == net || $$2 == "cmp_rsp_valid") } \
-	  $$1 == "*RES" { res = inside; print; next } \
-	  $$1 == "*END" { res = 0 } \
-	  res && NF >= 4 { $$4 = $$4 * 1000; scaled++ } \
-	  { print } \
-	  END { if (!scaled) exit 1 }' $(FLAT_CASE_SPEF) > $(FLAT_CASE_OUT)/parasitics/resistance/$(FLAT_CASE_CORNER).spef
+	awk -v name=cmp_rsp_valid -v factor=1000 "$$FLAT_SCALE_AWK" $(FLAT_CASE_SPEF) \
+	  > $(FLAT_CASE_OUT)/parasitics/resistance/$(FLAT_CASE_CORNER).spef
 	awk '$$1 == "*D_NET" { block = ""; inside = 1 } \
 	  !inside { print; next } \
 	  { block = block $$0 "\n" } \
@@ -206,3 +214,9 @@ flat-case-stale:
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-inputs \
 	  FLAT_SLICE_LAYOUT=$(FLAT_CASE_OUT)/stale/tdu_slice.def > $(FLAT_CASE_OUT)/stale/inputs.log 2>&1
 	grep 'FLAT TIMING ERROR: .* is older than $(FLAT_CASE_OUT)/stale/tdu_slice.def' $(FLAT_CASE_OUT)/stale/inputs.log
+
+flat-case-gap: $(call flat_liberty,$(FLAT_CASE_CORNER))
+	rm -rf $(FLAT_CASE_OUT)/gap && mkdir -p $(FLAT_CASE_OUT)/gap/slow_clock
+	awk -v name=clk -v factor=10000 "$$FLAT_SCALE_AWK" $(FLAT_CASE_SPEF) > $(FLAT_CASE_OUT)/gap/slow_clock/$(FLAT_CASE_CORNER).spef
+	$(call flat_session,func,$(FLAT_CASE_CORNER),$(FLAT_CASE_OUT)/gap/func_$(FLAT_CASE_CORNER).txt,$(FLAT_TOP_NETLIST),$(FLAT_CASE_TOP_SPEF),$(subst u_slice1=$(FLAT_CASE_SPEF),u_slice1=$(FLAT_CASE_OUT)/gap/slow_clock/$(FLAT_CASE_CORNER).spef,$(call flat_slice_spef,$(FLAT_CASE_CORNER))))
+	tail -1 $(FLAT_CASE_OUT)/gap/func_$(FLAT_CASE_CORNER).txt | grep '^FLAT TIMING FAIL func $(FLAT_CASE_CORNER): .*boundary clock gap over [0-9]* ps in [1-9]'

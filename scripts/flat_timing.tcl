@@ -362,9 +362,11 @@ puts $out "Clock arrival at the boundary, capture less launch register, over the
 puts $out "setup path of each of $crossing_count endpoints across a boundary (ps, limit $skew_limit_ps)"
 puts $out [format "  %-22s %7s %9s %9s" direction paths min max]
 set skew_notes {}
+set widest_gap 0.0
 foreach key [lsort [dict keys $gaps]] {
   lassign [dict get $gaps $key] count low high widest pair
   puts $out [format "  %-22s %7d %9.1f %9.1f" $key $count $low $high]
+  set widest_gap [expr {max($widest_gap, $widest)}]
   if {$widest > $skew_limit_ps} {
     lappend skew_notes $key
     puts $out "    widest: $pair"
@@ -394,10 +396,11 @@ if {$unclocked_count} {
 if {$crossing_count == 0} {
   lappend faults "no timed path across a slice boundary"
 }
-set figures "setup [ps $setup_wns] ps, TNS [ps $setup_tns] ps, hold [ps $hold_wns] ps"
 if {[llength $skew_notes]} {
-  append figures ", boundary clock gap over $skew_limit_ps ps in [llength $skew_notes] directions"
+  lappend faults "boundary clock gap over $skew_limit_ps ps in [llength $skew_notes] directions"
 }
+set figures "setup [ps $setup_wns] ps, TNS [ps $setup_tns] ps, hold [ps $hold_wns] ps, boundary clock gap [format %.1f $widest_gap] ps"
+
 if {$estimate ne "none"} {
   append figures ", estimate"
 }
