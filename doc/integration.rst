@@ -57,15 +57,20 @@ Clocks and resets
 ``clk`` runs at 800 MHz in functional use and BIST, and at 100 MHz during scan
 shift. ``ring_clk`` runs at 100 MHz, asynchronous to ``clk``. Both clocks must
 run while their resets are asserted, because the resets act synchronously
-behind two-flop synchronizers.
+behind two-flop synchronizers. ``clk`` must also run while the ring accesses a
+core register, because the access waits for the core and the ring node holds
+``ring_in_ready`` low meanwhile.
 
 At power-up both ``rst_n`` and ``ring_rst_n`` are asserted, with
 ``mbist_mode``, ``scan_mode`` and ``scan_en`` low. Each reset must stay low for
 at least four cycles of its own clock, which covers its synchronizer, the
 distribution stage and the cycle in which it acts. They may be released in
-either order. After ``rst_n`` rises the slices clear their scoreboards, and the
-raster, link and dispatch ports become ready no sooner than 67 ``clk`` cycles
-later. Software can watch ``NODE_STATUS`` bit 0 for the same moment.
+either order. After ``rst_n`` rises the slices clear their scoreboards. The
+links become ready 67 ``clk`` cycles later and the raster and dispatch ports
+71 cycles later. Software can watch ``NODE_STATUS`` bit 0, which in functional
+use reads 1 only once these ports are ready, provided ``rst_n`` has been low for
+at least four ``ring_clk`` cycles. After a shorter reset the bit may still read
+1 from before the reset.
 
 Either reset may later be asserted alone. A core reset drops every queued
 request, descriptor and live workgroup, and the ring keeps working, answering
@@ -190,9 +195,10 @@ slices hold raster writes of subpass s+1 until the claims of s are applied,
 which needs CLOSE s, so the dispatch port should close a subpass soon after the
 raster port ends it. Claims of s need the end marker of s, so the raster port
 must send an END for every subpass that has descriptors, even one without
-raster writes. A CLOSE covers every lower subpass too, so a subpass without
-descriptors needs no CLOSE of its own, but the raster writes behind it wait for
-the next CLOSE.
+raster writes. A LOAD is taken only for the lowest open subpass, so a subpass
+without descriptors must be closed before the LOADs of a later subpass. A CLOSE
+covers every lower subpass, so several such subpasses in a row need one CLOSE,
+and the raster writes behind them wait for it.
 
 The driver must keep these limits:
 
@@ -200,18 +206,18 @@ The driver must keep these limits:
   and reported with a SKIPPED event and an error flag.
 * One subpass has at most 31 descriptors on one bin. The 32nd is skipped and
   reported.
-* One subpass has at most 128 descriptors. The dispatch port stops while the
-  descriptor memory is full, and the CLOSE behind a 129th descriptor could then
-  never arrive.
+* One subpass has at most 128 descriptors. A LOAD waits while the descriptor
+  memory is full, and the commands behind it wait too, so the CLOSE behind a
+  129th descriptor could never arrive.
 * The raster port sends subpasses in order, each with its END, and at most 63 of
   them (0 to 62).
 
-The tile turnover waits until both TILE requests have arrived, every workgroup
-is done and every descriptor launched. It then clears the scoreboards (64
-cycles) and answers on both ports. Requests of the next tile may be offered at
-once. The raster port takes them from the cycle after its TILE response has
-been issued, without waiting for the response to be taken. The link ports are
-not ready during the clear.
+The tile turnover waits until both TILE requests have arrived and the tile has
+drained, as the specification gives in section Tile turnover. It then clears
+the scoreboards (64 cycles) and answers on both ports. Requests of the next
+tile may be offered at once. The raster port takes them from the cycle after
+its TILE response has been issued, without waiting for the response to be
+taken. The link ports are not ready during the clear.
 
 
 Shader cores
@@ -227,8 +233,9 @@ core. Each core must:
   take one of its own requests. Reads, writes, releases and launches share the
   response channel.
 * keep each workgroup's accesses within the bin of its descriptor and give its
-  descriptor's subpass in every read and write. A write outside the bin finds no
-  claim and is dropped.
+  descriptor's subpass in every read and write. A write outside the bin is
+  dropped only where the quad has no claim. Elsewhere it lands in another
+  workgroup's data.
 * release every quad of the bin in both attachments exactly once, 32 releases
   in all, either as the release flag of the last access to that quad and
   attachment or as a RELEASE request, and access no quad after its release.
@@ -256,8 +263,9 @@ Memory BIST
 
 BIST runs over the ring with the block in bist mode.
 
-#. Assert ``rst_n``, wait at least four ``clk`` cycles, set ``mbist_mode``
-   high and release ``rst_n``.
+#. Assert ``rst_n`` and hold it low for at least four ``ring_clk`` cycles
+   (40 ns), so that ``NODE_STATUS`` reads 0 before the reset ends. Set
+   ``mbist_mode`` high during the reset and release ``rst_n``.
 #. Read ``NODE_STATUS`` until bit 0 (core-ready) is 1.
 #. Write ``CONTROL`` = 0x41, which starts every collar and keeps 4 launch
    credits.
@@ -267,9 +275,11 @@ BIST runs over the ring with the block in bist mode.
    hand-off map records it).
 #. Read ``BIST_FAIL``. Zero means every macro passed. Bits 4i to 4i+3 name the
    colour stores and scoreboards of slice i and bit 16 the descriptor memory.
-#. Assert ``rst_n``, wait at least four ``clk`` cycles, set ``mbist_mode`` low
-   and release ``rst_n``. The clear that follows removes the test pattern from
-   the scoreboards before functional traffic starts.
+#. Assert ``rst_n`` and hold it low for at least four ``ring_clk`` cycles
+   (40 ns), so that ``NODE_STATUS`` reads 0 before the reset ends. Set
+   ``mbist_mode`` low during the reset and release ``rst_n``. The clear that
+   follows removes the test pattern from the scoreboards before functional
+   traffic starts.
 
 ``mbist_mode`` must change only while ``rst_n`` is asserted and only after it
 has been low for at least four ``clk`` cycles, so that the reset has reached

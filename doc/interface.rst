@@ -188,10 +188,11 @@ All raster signals are on the north edge and clocked by ``clk``.
 
 The raster subpass counter counts the END requests accepted since the last tile
 start. Every response carries its request's tag, and responses may return in any
-order. After a TILE request the port takes no raster request until the TILE
-response has been issued into the north output register at the end of the
-turnover. It takes requests from the next cycle on. In that cycle the response
-is valid at the pins, unless earlier responses still wait ahead of it because
+order. How many requests the port takes while ``rast_rsp_ready`` is low is free.
+After a TILE request the port takes no raster request until the TILE response
+has been issued into the north output register at the end of the turnover. It
+takes requests from the next cycle on. In that cycle the response is valid at
+the pins, unless earlier responses still wait ahead of it because
 ``rast_rsp_ready`` is low, and the port does not wait for the response to be
 taken. A parked write needs no action from the sender, because its slice writes
 it later. A WRITE with an empty mask changes nothing and is answered with
@@ -355,9 +356,11 @@ All dispatch signals are on the south edge and clocked by ``clk``.
    * - DONE
      - a done for a live workgroup was accepted
 
-Events wait in a four-entry queue. An event that finds the queue full is lost
-and sets ``ERR_EVENT_LOST``. ``disp_cmd_ready`` is low while the descriptor
-memory has no free slot, for every command kind.
+The port buffers two commands. A LOAD waits at the head while the descriptor
+memory has no free slot, and the commands behind it wait too.
+``disp_cmd_ready`` is low while both entries are taken. Events wait in a
+four-entry queue. An event that finds the queue full is lost and sets
+``ERR_EVENT_LOST``.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -942,7 +945,8 @@ Where requests meet
      - Order free across slices. One slice answers its writes in check order.
        An END response may come before responses of earlier writes.
    * - Raster write to a slice whose pending queue is full
-     - The raster input stops for every slice, because raster requests leave it
+     - Writes to that slice wait in the slice's input buffer. Once it is full
+       the raster input stops for every slice, because raster requests leave it
        in order. Compute traffic continues.
    * - End marker and the writes of its subpass
      - Every slice passes the marker behind all writes of its subpass.
@@ -984,10 +988,17 @@ Where requests meet
    * - A claim at the limit of 31
      - Held until dones bring the bin's count down, and later claims and claim
        ends wait behind it.
-   * - Ring access to a core register during a core reset or clear
-     - Answered with err 1. One in flight when core-ready falls is answered
-       with err 1, and a write may or may not have taken effect. ``NODE_INFO``
-       and ``NODE_STATUS`` answer normally.
+   * - Ring access to a core register during a core reset or the clear that
+       follows it
+     - Answered with err 1. ``NODE_INFO`` and ``NODE_STATUS`` answer normally.
+       An access in flight when the reset acts is answered with err 1 if the
+       ring node sees core-ready fall before or together with the
+       acknowledge, and then leaves no effect. Otherwise the core made the
+       access before the reset, and the answer is err 0 with the value read
+       then. A write then took effect before the reset, and the reset sets the
+       register back to its reset value. No answer carries err 0 with data
+       that the register did not hold, and no write answered with err 1 takes
+       effect.
    * - Ring access in the first cycle after a core reset ends
      - Answered with err 1 until core-ready, which rises after the clear, has
        crossed into the ring domain.
@@ -995,9 +1006,9 @@ Where requests meet
      - The request is dropped and no response is sent. A write may or may not
        have taken effect. Core traffic is not affected.
    * - Raster TILE and dispatch TILE
-     - Either order. Each stops its port. The clear starts when both have
-       arrived, no workgroup is live, no descriptor waits, no claim waits and
-       all slices are idle. The raster TILE response and the TILE event come
+     - Either order. Each stops its port. The clear starts once both have
+       arrived and the tile has drained, as the specification gives in
+       section Tile turnover. The raster TILE response and the TILE event come
        after the clear in either order.
    * - Link requests during a clear
      - Not taken, because ``linkN_req_ready`` is low.

@@ -391,8 +391,9 @@ A descriptor is 64 bits and names its subpass, bin and link, with a payload
 that the block does not interpret (interface document, section Encodings). The
 dispatcher keeps descriptors in the 128-word descriptor memory as a circular
 buffer. A load writes at the write pointer, and the pointer never passes a slot
-that is not yet launched or still live, so the dispatch port waits while the
-memory is full. The slot index is the workgroup number (wg).
+that is not yet launched or still live, so a LOAD waits while the memory is
+full. The write pointer starts at slot 0 after reset and continues across tile
+turnovers. The slot index is the workgroup number (wg).
 
 The dispatch port carries four commands:
 
@@ -451,14 +452,24 @@ Tile turnover
 
 A tile ends with a TILE request on the raster port and a TILE command on the
 dispatch port, in either order. Each stops its own port until the turnover has
-finished. When both have arrived, no workgroup is live, no descriptor waits for
-launch, no claim waits and all four slices are idle, the dispatcher sends a
-clear to all four slices. When they have all finished clearing, the raster
-subpass counter and next_open return to 0, the claim state and the per-bin
-counts are reset, the launch credits take the value in CONTROL[7:4], the raster
-port answers its TILE request, the dispatch port gives a TILE event, and both
-ports resume (the interface document gives the exact cycle). The turnover is
-what restarts the scoreboards and the descriptor order for the next tile.
+finished. The dispatcher sends a clear to all four slices once both have
+arrived, no workgroup is live, no descriptor waits for launch, no bin claim
+waits to be sent, every slice has taken the last claim or claim end, and all
+four slices are idle. When they have all finished clearing, the raster subpass
+counter and next_open return to 0, the claim state and the per-bin counts are
+reset, the launch credits take the value in CONTROL[7:4], the raster port
+answers its TILE request, the dispatch port gives a TILE event, and both ports
+resume (the interface document gives the exact cycle). The turnover is what
+restarts the scoreboards and the descriptor order for the next tile.
+
+The turnover waits for bin claims but not for claim ends. A claim end that
+still waits when the clear starts waits for the end marker of a subpass that a
+CLOSE covered and the raster stream never ended. Such a subpass has no
+descriptors, and no END can follow the raster TILE. The clear drops these claim
+ends, so the next tile starts with an empty claim queue, and those subpasses get
+no claim end and no RETIRED event. For example, with END 0 to END 2 on the
+raster port and CLOSE 5 without any LOAD, the tile turns over as it would after
+CLOSE 2, with RETIRED events for subpasses 0 to 2 only.
 
 BIST
 ~~~~
@@ -496,20 +507,42 @@ The node-local registers ``NODE_INFO`` and ``NODE_STATUS`` live in the ring
 domain. Every other register lives in the core domain and is reached by a
 four-phase handshake. The ring node holds the address, write bit and write data
 stable and raises a request, which crosses into ``clk`` through a two-flop
-synchronizer. The core side performs the access, holds the read data stable and
-raises an acknowledge, which crosses back the same way. The ring node then takes
-the read data and lowers its request, and the core side lowers its acknowledge.
-Address and data need no synchronizer because they are stable while they are
-sampled.
+synchronizer. The core side performs the access, loads the read data and error
+status (``ring_rdata``, ``ring_err``) and raises an acknowledge, which crosses
+back the same way. The ring node then takes the read data and error and lowers
+its request, and the core side lowers its acknowledge. Address and write data
+need no synchronizer because they are stable while the core side samples them.
 
-A core-ready level, low from core reset until the slices finish clearing,
-crosses into ``ring_clk`` through a two-flop synchronizer. The ring node raises a
-request only while core-ready is high and otherwise answers with the error bit.
-If core-ready falls while a request is up, it lowers the request and answers
-with the error bit. After a core reset the core side takes no request until it
-has seen the request low, and after a ring reset the ring node raises no request
-until it has seen the acknowledge low. A request can thus never run twice.
+The read data and error are loaded only by an access and have no reset, so they
+hold from one access to the next, across a core reset too. The ring node loads
+them only when it sees the synchronized acknowledge, and the core side makes no
+new access until it has seen the request fall and rise again, so the node
+always samples a stable value. The sign-off configuration declares this
+crossing as qualified by the acknowledge for that reason.
 
+A core-ready level, low from the cycle in which a core reset acts until the
+slices finish clearing, crosses into ``ring_clk`` through a two-flop
+synchronizer. The ring node raises a request only while core-ready is high and
+otherwise answers with the error bit. The core side makes no access while its
+own core-ready is low. A reset shorter than four ``ring_clk`` cycles can end
+before the ring node sees core-ready fall, so a request can reach the core side
+during the clear, and it waits there untaken. If the ring node sees core-ready
+low while a request is up, before or together with the acknowledge, it lowers
+the request and answers with the error bit. The access then leaves no effect,
+because the core side either never made it or made it before the reset, which
+undoes a write. Otherwise the core side made the access before the reset, and
+the node answers with err 0 and the value read then. A write has then taken
+effect before the reset, and the reset sets the register back to its reset
+value. An answer therefore never carries err 0 with data that the register did
+not hold, and a write answered with err 1 never takes effect.
+
+The core side's request synchronizer restarts from 0 with ``rst_n``, so after a
+core reset the core side takes no request until the synchronizer has sampled
+the request pin for two cycles and then seen it low. The ring node lowers its
+request only once it sees core-ready fall, so a request may still be high when
+the reset ends, and that request is never taken. After a ring reset the ring
+node raises no request until it has seen the acknowledge low. A request can
+thus never run twice.
 
 Latency
 -------
@@ -577,15 +610,18 @@ through, so the tester controls the resets.
      - What is reset
      - What keeps working
    * - ``rst_n``
-     - Every core register: queues and buffers empty, descriptors gone with
-       their live bits, counts, error flags and counters at 0, CONTROL at its
-       reset value. After reset every slice clears its scoreboards
-       (64 cycles). The colour stores keep their contents, which mean nothing
-       once every lw reads 63.
+     - Every core register except the ring read data and error
+       (``ring_rdata``, ``ring_err``), which hold the value of the last
+       access. Queues and buffers are emptied, descriptors are gone with their
+       live bits, counts, error flags and counters return to 0, and CONTROL
+       returns to its reset value (0x40, four launch credits). The request
+       synchronizer of the core side restarts from 0. After reset every slice
+       clears its scoreboards (64 cycles). The colour stores keep their
+       contents, which mean nothing once every lw reads 63.
      - The ring node. Ring accesses to core registers while core-ready is low
        (in the ring's view) are answered with the error bit. A core register
-       access in flight when core-ready falls is answered with the error bit,
-       and a write may or may not have taken effect.
+       access in flight when the reset acts is answered as section Register
+       ring node gives.
    * - ``ring_rst_n``
      - The ring node and the ring side of the handshake. A request in flight is
        dropped by lowering its handshake, and no response is sent for it.
@@ -594,11 +630,19 @@ through, so the tester controls the resets.
 
 No port accepts a transfer while the logic behind it is in reset or clearing its
 scoreboards. ``rast_req_ready``, every ``linkN_req_ready`` and
-``disp_cmd_ready`` stay low while ``rst_n`` is asserted, through the clear that
-follows, and through the clear of a tile turnover. ``ring_in_ready`` stays low
-while ``ring_rst_n`` is asserted. After ``rst_n`` rises the ports become ready no
-sooner than 67 cycles later: two synchronizer stages, the distribution stage and
-the 64-cycle clear.
+``disp_cmd_ready`` stay low from the cycle in which the reset acts, at most four
+cycles after ``rst_n`` falls, through the clear that follows, and through the
+clear of a tile turnover. ``ring_in_ready`` stays low from the cycle in which
+the ring reset acts, at most three ``ring_clk`` cycles after ``ring_rst_n``
+falls, for as long as it acts. A request taken before the reset acts is dropped
+without a response.
+
+After ``rst_n`` rises the links become ready 67 cycles later and the raster and
+dispatch ports 71 cycles later. The 67 cycles are the two synchronizer stages,
+the distribution stage and the 64-cycle clear. The raster and dispatch ports
+open four cycles after the links, because the top registers the slices' clear
+status, raises core-ready and then opens these ports through two more
+registers.
 
 .. list-table:: Modes
    :header-rows: 1
