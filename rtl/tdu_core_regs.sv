@@ -1,14 +1,18 @@
 // Core-side registers of the ring node. A request from the ring_clk domain
 // arrives as a four-phase handshake: the request level is synchronized, the
 // access is made while the ring side holds address and data stable, and the
-// acknowledge stays high with the read data until the request falls. After a
-// reset no request is taken until the request level has been seen low.
+// acknowledge stays high until the request falls. The read data and error
+// change only on an access and have no reset, so they hold from one access to
+// the next, across a core reset too. After a reset no request is taken until
+// the synchronizer has sampled the request pin twice and then seen it low,
+// and none while core-ready is low.
 module tdu_core_regs
   import tdu_pkg::*;
 (
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       mbist_mode,
+  input  logic                       core_ready,
 
   // handshake with the ring node
   input  logic                       ring_req,
@@ -42,10 +46,22 @@ module tdu_core_regs
     .sync_out (req_sync)
   );
 
+  // The synchronizer restarts from 0 with the reset, so its output shows the
+  // live request only from the second cycle after the reset.
+  logic [1:0] sync_filled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sync_filled <= '0;
+    end else if (sync_filled != 2'd2) begin
+      sync_filled <= sync_filled + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_seen_low <= 1'b0;
-    end else if (!req_sync) begin
+    end else if ((sync_filled == 2'd2) && !req_sync) begin
       req_seen_low <= 1'b1;
     end
   end
@@ -54,7 +70,10 @@ module tdu_core_regs
   logic access;
   logic access_write;
 
-  assign access       = req_sync && !ring_ack && req_seen_low;
+  // No access while core-ready is low. A short reset can end before the ring
+  // side sees core-ready fall, so a request may arrive during the clear; the
+  // ring node answers it with err 1 once it sees core-ready low.
+  assign access       = req_sync && !ring_ack && req_seen_low && core_ready;
   assign access_write = access && ring_write;
 
   // counters
@@ -165,10 +184,7 @@ module tdu_core_regs
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ring_rdata <= '0;
-      ring_err   <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       ring_rdata <= (ring_write || !known) ? '0 : read_data;
       ring_err   <= !known || (ring_write && read_only);
     end

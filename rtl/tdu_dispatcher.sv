@@ -295,7 +295,7 @@ module tdu_dispatcher
   assign err_disp_cmd    = cmd_bad;
 
   // claims
-  logic             claim_idle;
+  logic             claim_quiet;
   logic             clear_request;
   logic             clear_sent;
   logic             done_apply;
@@ -319,7 +319,7 @@ module tdu_dispatcher
     .tile_reset     (tile_done),
     .clear_request  (clear_request),
     .clear_sent     (clear_sent),
-    .idle           (claim_idle),
+    .quiet          (claim_quiet),
     .sbop_valid     (sbop_valid),
     .sbop_ready     (sbop_ready),
     .sbop_kind      (sbop_kind),
@@ -375,7 +375,10 @@ module tdu_dispatcher
   logic [3:0]  clear_seen;
   logic        drained;
 
-  assign drained            = raster_tile_request && cmd_tile && !launch_busy && claim_idle && (idle == 4'hf);
+  // Both TILEs are in, so no END and no raster write can follow. With no
+  // descriptor waiting and no bin claim left, a close entry that still waits
+  // for an end marker waits for one that cannot come, and the clear drops it.
+  assign drained            = raster_tile_request && cmd_tile && !launch_busy && claim_quiet && (idle == 4'hf);
   assign clear_request      = (turn_state == TURN_CLEAR);
   assign tile_event_request = (turn_state == TURN_WAIT) && (clear_seen == 4'hf) && (clearing == 4'h0);
   assign tile_done          = tile_event_request;

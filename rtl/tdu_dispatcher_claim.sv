@@ -3,7 +3,9 @@
 // its subpass is closed, every slice has passed that subpass's end marker and
 // the bin's outstanding count stays within 31. A close entry sends the claim
 // end of every subpass up to the one it names. Each operation goes to all four
-// slices through one broadcast register.
+// slices through one broadcast register. The turnover's clear empties the
+// queue: the close entries still waiting then wait only for the end markers of
+// subpasses that have no descriptors and whose END can no longer come.
 module tdu_dispatcher_claim
   import tdu_pkg::*;
 #(
@@ -31,7 +33,7 @@ module tdu_dispatcher_claim
   input  logic                       tile_reset,
   input  logic                       clear_request,
   output logic                       clear_sent,
-  output logic                       idle,
+  output logic                       quiet,
 
   // scoreboard operations to the slices
   output logic [3:0]                 sbop_valid,
@@ -59,12 +61,18 @@ module tdu_dispatcher_claim
   logic [BIN_W-1:0]     head_bin;
   logic [COUNT_W-1:0]   head_count;
 
+  // the clear empties the queue
+  logic clear_go;
+  logic queue_rst_n;
+
+  assign queue_rst_n = rst_n && !clear_go;
+
   tdu_fifo #(
     .WIDTH (CLAIM_ENTRY_W),
     .DEPTH (DEPTH)
   ) u_queue (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (queue_rst_n),
     .push      (push),
     .push_data ({push_end, push_subpass, push_bin, push_count}),
     .pop       (queue_pop),
@@ -80,7 +88,7 @@ module tdu_dispatcher_claim
   assign queue_pop = !queue_empty && (!head_valid || head_consume);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear_go) begin
       head_valid <= 1'b0;
     end else if (!head_valid || head_consume) begin
       head_valid <= !queue_empty;
@@ -125,17 +133,19 @@ module tdu_dispatcher_claim
   logic bin_go;
   logic end_go;
   logic end_last;
-  logic clear_go;
 
   assign bcast_free = ((sbop_valid & ~sbop_ready) == 4'h0);
   assign bin_ready  = head_valid && !head_end && subpass_closed && markers_passed;
-  assign bin_go     = bin_ready && !over_limit && bcast_free;
-  assign end_go     = head_valid && head_end && markers_passed && bcast_free;
+  assign bin_go     = bin_ready && !over_limit && bcast_free && !clear_request;
+  assign end_go     = head_valid && head_end && markers_passed && bcast_free && !clear_request;
   assign end_last   = (claim_subpass == {1'b0, head_subpass});
-  assign clear_go     = clear_request && queue_empty && !head_valid && bcast_free;
+  assign clear_go     = clear_request && bcast_free;
   assign head_consume = bin_go || (end_go && end_last);
   assign clear_sent   = clear_go;
-  assign idle         = queue_empty && !head_valid && (sbop_valid == 4'h0);
+  // Nothing in the broadcast register, and the queue empty or a claim end at
+  // its head that waits for a marker. Bin entries behind such a head stand
+  // behind an unlaunched descriptor, which the launch side reports as busy.
+  assign quiet        = ((queue_empty && !head_valid) || (head_valid && head_end && !markers_passed)) && (sbop_valid == 4'h0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

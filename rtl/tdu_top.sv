@@ -882,6 +882,7 @@ module tdu_top
     .clk            (clk),
     .rst_n          (core_rst_n),
     .mbist_mode     (mbist_mode),
+    .core_ready     (core_ready),
     .ring_req       (core_req),
     .ring_write     (core_write),
     .ring_addr      (core_addr),

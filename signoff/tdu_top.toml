@@ -115,4 +115,4 @@ reason = "held while core_req is high; the core registers act only on the synchr
 scheme = "qualified"
 from = ["u_core_regs.ring_rdata", "u_core_regs.ring_err"]
 to = ["u_ring_node.rsp_data", "u_ring_node.rsp_err"]
-reason = "held while ring_ack is high; the ring node loads them only on the synchronized acknowledge"
+reason = "loaded only by an access and never reset, so they hold from one access to the next; the ring node loads them only on the synchronized acknowledge, and the core makes no new access until it has seen the request fall and rise again"

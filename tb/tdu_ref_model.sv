@@ -816,11 +816,24 @@ package tdu_ref_model_pkg;
       return progress;
     endfunction
 
+    // A closed subpass whose end marker has not come holds back the turnover only when it has
+    // descriptors. Without them it waits for nothing but its claim end, which the clear drops.
+    function bit claim_waits();
+      for (int s = next_claim; s < next_open; s++) begin
+        for (int b = 0; b < 16; b++) begin
+          if (desc_count[s][b] > 0) begin
+            return 1'b1;
+          end
+        end
+      end
+      return 1'b0;
+    endfunction
+
     function bit try_turnover();
       if (!(tile_raster && tile_dispatch)) begin
         return 1'b0;
       end
-      if (live_by_wg.size() != 0 || !all_launched() || next_claim < next_open) begin
+      if (live_by_wg.size() != 0 || !all_launched() || claim_waits()) begin
         return 1'b0;
       end
       for (int s = 0; s < 4; s++) begin

@@ -1176,6 +1176,7 @@ module tdu_tb;
   bit          ring_own_busy;
   bit          ring_dropped;
   int          ring_sent;
+  longint      ring_take_cycle;
   bit          ring_out_hold;
   ring_frame_t ring_out_prev;
 
@@ -1230,6 +1231,7 @@ module tdu_tb;
 
       if (ring_in_valid && ring_in_ready === 1'b1) begin
         ring_sent++;
+        ring_take_cycle = cycle;
       end
       if (!ring_in_valid || ring_in_ready === 1'b1) begin
         ring_current_valid = 1'b0;
@@ -2793,6 +2795,80 @@ module tdu_tb;
     end
   endtask
 
+  // Sends both tile starts and waits for the turnover. A turnover that never starts keeps both
+  // ports stopped, and a core reset then brings the block back for the next case.
+  task automatic bounded_turnover(input string what);
+    int tile_id;
+    int events_before;
+    bit finished;
+
+    events_before = tile_events;
+    tile_id = raster_tile();
+    disp_tile();
+    finished = 1'b0;
+    for (int t = 0; t < 4000 && !finished; t++) begin
+      tick(1);
+      finished = rast_results.exists(tile_id) && tile_events > events_before;
+    end
+    if (!finished) begin
+      fail($sformatf("no tile turnover within 4000 cycles of the tile start (%s): TILE response %0d, TILE events %0d, rast_req_ready %b, disp_cmd_ready %b",
+                     what, rast_results.exists(tile_id), tile_events - events_before, rast_req_ready, disp_cmd_ready));
+      core_reset(8);
+      wait_ports_open();
+    end
+  endtask
+
+  // CLOSE of subpasses whose end markers never come, which the turnover must not wait for
+  task automatic test_close_ahead();
+    int end_ids [3];
+
+    order_check = 1'b1;
+
+    // END 0 to 2 and CLOSE 5, no descriptors
+    for (int s = 0; s < 3; s++) begin
+      end_ids[s] = raster_end(s);
+    end
+    disp_close(5);
+    for (int s = 0; s < 3; s++) begin
+      wait_raster(end_ids[s], "end marker ahead of CLOSE 5");
+    end
+    wait_quiet("CLOSE 5 after END 2");
+    check_registers("CLOSE 5 after END 2");
+    bounded_turnover("CLOSE 5 after END 2");
+
+    // workgroups of subpass 0 and CLOSE 62
+    disp_load(0, 9, 1, new_program(bin9_program()));
+    disp_load(0, 12, 3, new_program(read_release_program(12, -1)));
+    disp_close(62);
+    for (int t = 0; t < 16; t++) begin
+      void'(raster_write(bin_quad(9, t % 4, t / 4), 1'b0, 4'hF, 0, rng.data256()));
+      void'(raster_write_random(bin_quad(12, t % 4, t / 4), 1, 50, 0));
+    end
+    void'(raster_end(0));
+    wait_quiet("CLOSE 62 after END 0");
+    check_registers("CLOSE 62 after END 0");
+    bounded_turnover("CLOSE 62 after END 0");
+
+    // CLOSE 62 with no end marker at all
+    disp_close(62);
+    bounded_turnover("CLOSE 62 alone");
+
+    // the next tile claims from subpass 0 again, and its subpass-1 writes park behind the workgroup
+    disp_load(0, 9, 2, new_program(bin9_program()));
+    disp_close(0);
+    for (int t = 0; t < 16; t++) begin
+      void'(raster_write(bin_quad(9, t % 4, t / 4), 1'b0, 4'hF, 0, rng.data256()));
+    end
+    void'(raster_end(0));
+    for (int t = 0; t < 8; t++) begin
+      void'(raster_write_random(bin_quad(9, t % 4, t / 4), 0, 50, 1));
+    end
+    void'(raster_end(1));
+    disp_close(1);
+    tile_turnover("tile after CLOSE 62");
+    check_registers("tile after CLOSE 62");
+  endtask
+
   // ------------------------------------------------------------------
   // resets
   // ------------------------------------------------------------------
@@ -2946,6 +3022,175 @@ module tdu_tb;
       wait_quiet("second core reset");
       check_registers("second core reset");
     end
+  endtask
+
+  // Polls NODE_STATUS only once the ports are open. The ring sees core-ready fall a few ring cycles
+  // late, so an earlier poll could still read the 1 from before the reset.
+  task automatic wait_core_back();
+    wait_ports_open();
+    wait_core_ready_on_ring(100);
+  endtask
+
+  // One ring access to CONTROL, with rst_n asserted for length cycles from about delay cycles after
+  // the ring node takes the frame.
+  task automatic control_across_reset(input bit write, input logic [31:0] wdata, input int delay, input int length,
+                                      output logic [31:0] rdata, output bit err);
+    logic [31:0] answer_data;
+    bit answer_err;
+    bit answered;
+    bit done;
+    int sent;
+
+    sent = ring_sent;
+    done = 1'b0;
+    fork
+      begin
+        ring_access(write, REG_CONTROL, wdata, answer_data, answer_err, answered);
+        done = 1'b1;
+      end
+    join_none
+    while (ring_sent == sent) begin
+      @(negedge clk);
+    end
+    while (cycle < ring_take_cycle + delay) begin
+      @(negedge clk);
+    end
+    core_reset(length);
+    while (!done) begin
+      @(negedge clk);
+    end
+    rdata = answer_data;
+    err = answer_err;
+    wait_core_back();
+  endtask
+
+  // A read of CONTROL across a core reset returns err 1 or the value held before the reset, never
+  // the reset value or a cleared answer register.
+  task automatic test_ring_reset_read();
+    int lengths [3];
+    int errors_seen;
+    int held;
+    int wrong;
+    logic [31:0] data;
+    bit err;
+
+    lengths = '{4, 14, 24};
+    errors_seen = 0;
+    held = 0;
+    wrong = 0;
+    foreach (lengths[i]) begin
+      for (int delay = 0; delay <= 38; delay += 2) begin
+        ring_write_expect(REG_CONTROL, 32'h20, 1'b0, "CONTROL before a read across a core reset");
+        model.control_write(32'h20);
+        control_across_reset(1'b0, 32'd0, delay, lengths[i], data, err);
+        if (err) begin
+          errors_seen++;
+        end else if (data === 32'h20) begin
+          held++;
+        end else begin
+          wrong++;
+          fail($sformatf("ring read of CONTROL with a %0d-cycle core reset %0d cycles after its frame: err 0 with %h, expected err 1 or 00000020",
+                         lengths[i], delay, data));
+        end
+        ring_expect(REG_CONTROL, model.control_value(), 1'b0, "CONTROL after a core reset");
+      end
+    end
+    $display("reads of CONTROL across a core reset: %0d with err 1, %0d with the value before the reset, %0d wrong",
+             errors_seen, held, wrong);
+    check_registers("reads across core resets");
+  endtask
+
+  // A write of CONTROL across a short core reset must not be made again after it. CONTROL then
+  // reads its reset value whatever the answer was.
+  task automatic test_ring_reset_write();
+    int delays [$];
+    int lengths [$];
+    int errors_seen;
+    int wrong;
+    logic [31:0] data;
+    bit err;
+    bit read_err;
+
+    for (int delay = 14; delay <= 22; delay++) begin
+      delays.push_back(delay);
+      lengths.push_back(5);
+    end
+    for (int delay = 0; delay <= 12; delay++) begin
+      delays.push_back(delay);
+      lengths.push_back(14);
+    end
+    errors_seen = 0;
+    wrong = 0;
+    foreach (delays[i]) begin
+      control_across_reset(1'b1, 32'h20, delays[i], lengths[i], data, err);
+      if (err) begin
+        errors_seen++;
+      end
+      ring_read(REG_CONTROL, data, read_err);
+      if (read_err || data !== model.control_value()) begin
+        wrong++;
+        fail($sformatf("CONTROL err %b data %h after a %0d-cycle core reset %0d cycles after the frame of a write of 00000020 (answered with err %b), expected %h",
+                       read_err, data, lengths[i], delays[i], err, model.control_value()));
+      end
+    end
+    $display("writes of CONTROL across a core reset: %0d cases, %0d answered with err 1, %0d left CONTROL wrong",
+             delays.size(), errors_seen, wrong);
+    check_registers("writes across core resets");
+  endtask
+
+  // A write of CONTROL sent after rst_n falls. A short reset can end before the ring sees core-ready
+  // fall, so the request can reach the core during the clear. An answer with err 1 must leave
+  // CONTROL at its reset value, and one with err 0 must have made the write.
+  task automatic test_ring_write_in_reset();
+    int lengths [4];
+    logic [31:0] answer_data;
+    logic [31:0] data;
+    bit answer_err;
+    bit answered;
+    bit read_err;
+    bit done;
+    int errors_seen;
+    int wrong;
+    int cases;
+
+    lengths = '{4, 5, 8, 14};
+    errors_seen = 0;
+    wrong = 0;
+    cases = 0;
+    foreach (lengths[i]) begin
+      for (int lead = 0; lead <= 20; lead++) begin
+        done = 1'b0;
+        core_reset_assert();
+        fork
+          begin
+            tick(lead);
+            ring_access(1'b1, REG_CONTROL, 32'h20, answer_data, answer_err, answered);
+            done = 1'b1;
+          end
+        join_none
+        tick(lengths[i]);
+        core_reset_release();
+        while (!done) begin
+          @(negedge clk);
+        end
+        wait_core_back();
+        cases++;
+        if (answer_err) begin
+          errors_seen++;
+        end else begin
+          model.control_write(32'h20);
+        end
+        ring_read(REG_CONTROL, data, read_err);
+        if (read_err || data !== model.control_value()) begin
+          wrong++;
+          fail($sformatf("CONTROL err %b data %h after a write of 00000020 sent %0d cycles into a %0d-cycle core reset (answered with err %b), expected %h",
+                         read_err, data, lead, lengths[i], answer_err, model.control_value()));
+        end
+      end
+    end
+    $display("writes of CONTROL sent during a core reset: %0d cases, %0d answered with err 1, %0d left CONTROL wrong",
+             cases, errors_seen, wrong);
+    check_registers("writes sent during core resets");
   endtask
 
   // ------------------------------------------------------------------
@@ -3263,10 +3508,12 @@ module tdu_tb;
     test_name = "random";
     seed = 1;
     node_id = 9;
-    max_cycles = 40000;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("node=%d", node_id));
+
+    // the reset run sweeps ring accesses across about two hundred core resets
+    max_cycles = (test_name == "reset") ? 100000 : 40000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     $display("test %s, seed %0d, ring node %0d, clock period %0.3f ns", test_name, seed, node_id, period_ns);
 
@@ -3321,6 +3568,7 @@ module tdu_tb;
     ring_own_busy = 1'b0;
     ring_dropped = 1'b0;
     ring_sent = 0;
+    ring_take_cycle = 0;
     ring_out_hold = 1'b0;
     ring_poll_stop = 1'b0;
     for (int g = 0; g < 64; g++) begin
@@ -3400,8 +3648,20 @@ module tdu_tb;
       "latency": test_latency();
       "order_bins": test_order();
       "limits": test_limits();
-      "tile_turnover": test_tile();
-      "reset": test_reset();
+      "tile_turnover": begin
+        test_tile();
+        test_close_ahead();
+      end
+      "reset": begin
+        test_reset();
+        test_ring_reset_read();
+        test_ring_reset_write();
+        test_ring_write_in_reset();
+      end
+      "tile_close_ahead": test_close_ahead();
+      "ring_reset_read": test_ring_reset_read();
+      "ring_reset_write": test_ring_reset_write();
+      "ring_write_in_reset": test_ring_write_in_reset();
       "bist": test_bist();
       "bist_fault": test_bist_fault();
       "random": test_random();
