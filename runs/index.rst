@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this table, named by its
 number. R22's top sign-off had not ended when its record was written, so it
-has a slice row only. R23 is the run of release 1.0, R25 that of release 1.1 and R27 that of release 1.2. R26 built no release layout: its rows give the ranges over its variants, as R27's variant row does. R24's flat timing rests on the flow's extraction of the top, not on sign-off's. A level of ``flat`` is the routed top timed with the four routed
+has a slice row only. R23 is the run of release 1.0, R25 that of release 1.1, R27 that of release 1.2 and R28 that of release 1.3. R26 built no release layout: its rows give the ranges over its variants, as R27's variant row does. R24's flat timing rests on the flow's extraction of the top, not on sign-off's. A level of ``flat`` is the routed top timed with the four routed
 slices inside it.
 
 .. list-table::
@@ -605,11 +605,56 @@ slices inside it.
      -
      -
      -
+   * - R28
+     - top
+     - global route, trials while the RTL was mended (density 0.48,
+       response data on M4 to M7, padding on the crossbar muxes)
+     - +29.0 to +43.2
+     -
+     - +8.4 to +14.2
+     - 1 to 4
+     -
+     -
+     - 83,234
+     -
+   * - R28
+     - slice
+     - whole sign-off, clean checkout (release 1.3)
+     - +18.9
+     -
+     - +9.9
+     - 0
+     - 0
+     - 0
+     - 14,421.8
+     - 29,344
+   * - R28
+     - top
+     - whole sign-off, clean checkout (release 1.3)
+     - +86.1
+     -
+     - +13.3
+     - 1
+     - 0
+     - 502
+     - 83,234
+     - 44,153
+   * - R28
+     - flat
+     - flat timing (release 1.3)
+     - +97.5
+     -
+     - +11.3
+     -
+     -
+     -
+     -
+     -
 
 Setup WNS and TNS are at SS in func, and hold WNS is at FF, with these
 exceptions. R01 gives the synthesis estimate, R02 the global placement with an
 ideal clock, R10 the router's own final report (which also lists no hold
-violation), and R13 the timing at global route after repair, as do R26's slice and top rows and R27's variant row. The top's figures
+violation), and R13 the timing at global route after repair, as do R26's slice and top rows, R27's variant row and R28's trial row. The top's figures
 in R04 rest on the slice's abstract views and are estimates, and its placed
 cells are counted at legalized placement, before the tree.
 
