@@ -120,11 +120,9 @@ arrival.
      - 114.8
      - 19.3
 
-In place, the slices' registers reach 371.7 to 383.2 ps at SS against 387.9 ps
-for the top's, and 213.7 to 223.5 ps at FF against 214.0 ps (flat timing, run
-R27; 388.4 to 391.7 ps against 392.6 ps at SS in release 1.1, run R25, and
-398.3 to 401.7 ps in release 1.0, run R23, before the slice clock buffers took
-their flavours); the slice's own figure counts from a
+In place, the slices' registers reach 389.2 to 394.9 ps at SS against 401.3 ps
+for the top's, and 219.4 to 226.3 ps at FF against 222.0 ps (flat timing, run
+R28); the slice's own figure counts from a
 clock port driven through the constraints' driving cell and overstates its
 insertion in place by about 21 ps (run R21).
 
@@ -143,8 +141,8 @@ Power
 -----
 
 The block runs from one supply, 0.7 V nominal, with ``VDD`` and ``VSS`` on its
-M9 straps. On the workload test at the typical corner (run R27) each slice
-draws 30.0 mW and the whole block 145.9 mW, SRAMs included from
+M9 straps. On the workload test at the typical corner (run R28) each slice
+draws 30.0 mW and the whole block 146.2 mW, SRAMs included from
 their Liberty views. These figures come from a simulation without cell delays,
 so glitch power is left out, and they are estimates.
 
@@ -496,8 +494,8 @@ in ``map/``.
 Open items
 ----------
 
-The block is not signed off. These items stand open at release 1.2 (run
-R27, commit ``970d5c6``), each with what it means for the chip.
+The block is not signed off. These items stand open at release 1.3 (run
+R28, commit ``50d6046``), each with what it means for the chip.
 
 .. list-table::
    :header-rows: 1
@@ -505,8 +503,8 @@ R27, commit ``970d5c6``), each with what it means for the chip.
    * - Item
      - Meaning for the integrator
    * - The top's DRC reports M4.W.3 on the supply bars of the SRAMs inside
-       the slices (402 markers in 177 of 884 windows in release 1.2's draw, and
-       624 to 1,078 in five draws of the earlier tops), because the
+       the slices (502 markers in 177 of 884 windows in release 1.3's draw, and
+       402 to 1,078 in six draws of the earlier tops), because the
        top's check draws those SRAMs as empty cells. The slice's own DRC
        draws them and passes, and the project's own check finds every
        marker on a nested SRAM pin.
@@ -519,7 +517,7 @@ R27, commit ``970d5c6``), each with what it means for the chip.
    * - SRAM timing and power rest on typical-only views, derated by 10%.
      - Liberty figures, SRAM paths and power are estimates until the
        memories' own views are used.
-   * - The whole block has about 163,100 placed cells, against the
+   * - The whole block has about 161,500 placed cells, against the
        specification's about 105,000.
      - Area and leakage are those of the hand-off views, not of the
        specification's estimate.

@@ -1044,7 +1044,7 @@ moves and no wire changes. All four take SLVT, within 1.3 ps of the top's
 mean, and the widest gap is then 22.5 ps at SS and 27.4 ps at FF (run
 R25). With release 1.2's slice floorplan, whose own insertion differs, the
 top's tree puts no buffer in front of ``u_slice0``'s clock pin, the
-buffers take SLVT on ``u_slice1`` and LVT on the south slices, and the widest gap is 27.7 ps at SS and 22.7 ps at FF (run R27).
+buffers take SLVT on ``u_slice1`` and LVT on the south slices, and the widest gap is 27.7 ps at SS and 22.7 ps at FF (run R27). With release 1.3's top it is 22.2 ps at SS and 17.3 ps at FF (run R28).
 
 All slice outputs come from flops and all slice inputs end at flops, and the top
 drives and captures them from flops, so each side of a slice port owns about
