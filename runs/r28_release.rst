@@ -98,7 +98,7 @@ ended with none; the edge has free tracks and the detailed router leaves no
 violation. The stage's first route had 4 such edges and its repairs'
 incremental route 11, which the full route after them spreads again. While
 the RTL was mended, the same scripts gave 2, 1 and 1 edges on three
-netlists, and trials on copies of the stage (``laypnr`` sessions on the
+netlists, and trials on copies of the stage (sessions of the router on the
 stage's database, not kept) moved the edges without removing them:
 
 .. list-table::
